@@ -119,3 +119,15 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_candidates_per_lane_cycle"
 min = 0.95
+
+# Outline, fixed at RTL freeze: 56% utilization, aspect 1 to 1.3
+[[goal]]
+figure = "die_area_um2"
+min = 121360.0
+max = 121380.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.0
+max = 1.3
