@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had only the requirements and the
-plan, and who worked concrete cases through it. Each finding below shows its
+The plan went through two rounds of review against the requirements. Each round
+had only the requirements and the plan at hand and worked concrete cases through
+it. Each finding below shows its
 failing case, how serious it is, what changed, and the bench run or layout run
 that covers it. Bench runs are named by their plusargs (``test=NAME``). A row
 whose cover is not yet in place says so.
