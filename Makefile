@@ -169,6 +169,8 @@ final-picture: $(BUILD_DIR)/6_final.def
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 # The whole sign-off fits this machine's memory at about 110,000 cells with 4 cores
 SIGNOFF_JOBS ?= 4
+# Extra options of the whole run, such as --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: early
 early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
@@ -266,7 +268,7 @@ signoff:
 	rm -rf $(BUILD_DIR)
 	@$(MAKE) --no-print-directory route eco-gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan check-route || status=1; \
 	exit $$status
 
