@@ -9,10 +9,13 @@ module tm_binning
   input  logic ingest_open,
   input  logic ingest_parity,
 
+  // Record bits that are always 0 are not stored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic its_rec_valid,
   input  logic [127:0] its_rec,
   input  logic tpc_rec_valid,
   input  logic [127:0] tpc_rec,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0] tpc_rec_slice,
 
   output logic tpc_throttle,
@@ -67,6 +70,9 @@ module tm_binning
   logic its_write_gclk;
   logic [1:0] its_write_macro;
   logic [7:0] its_write_addr;
+  logic [2:0] its_write_bin;
+  logic [9:0] its_write_index;
+  logic [REC_INDEX-1:0] its_write_fields;
   logic [127:0] its_write_data;
 
   // Register the record next to the macros
@@ -78,12 +84,15 @@ module tm_binning
   );
 
   always_ff @(posedge its_write_gclk) begin
-    if (its_rec_valid) begin
-      its_write_macro <= its_rec[REC_INDEX+9 -: 2];
-      its_write_addr <= its_rec[REC_INDEX +: 8];
-      its_write_data <= its_rec;
-    end
+    its_write_bin <= its_rec[REC_BIN +: 3];
+    its_write_index <= its_rec[REC_INDEX +: 10];
+    its_write_fields <= its_rec[REC_INDEX-1:0];
   end
+
+  // Fill in the bits that are 0 in every ITS record
+  assign its_write_data = {2'b00, its_write_bin, 3'b000, its_write_index, its_write_fields};
+  assign its_write_macro = its_write_index[9:8];
+  assign its_write_addr = its_write_index[7:0];
 
   logic its_read_valid;
   logic its_read_pending;
@@ -101,9 +110,7 @@ module tm_binning
   );
 
   always_ff @(posedge its_read_gclk) begin
-    if (its_rd_req) begin
-      its_read_index <= its_rd_index;
-    end
+    its_read_index <= its_rd_index;
   end
 
   // Track the write and the read through the macro cycle
@@ -154,20 +161,17 @@ module tm_binning
   );
 
   always_ff @(posedge its_data_gclk) begin
-    if (its_read_pending) begin
-      its_rd_data <= its_store_data[its_read_macro];
-    end
+    its_rd_data <= its_store_data[its_read_macro];
   end
 
   slice_row_t rows [NUM_BANKS];
 
   // Stage A: the row of the incoming record's slice, with the decide stage forwarded
   logic [4:0] slice_in;
-  logic [2:0] bin_in;
   slice_row_t row_in;
 
   logic decide_valid;
-  logic [127:0] decide_record;
+  logic [125:0] decide_record;
   logic [4:0] decide_slice;
   logic [2:0] decide_bin;
   slice_row_t decide_row;
@@ -175,7 +179,6 @@ module tm_binning
   logic decide_drop;
 
   assign slice_in = tpc_rec_slice;
-  assign bin_in = tpc_rec[REC_BIN +: 3];
 
   // Share the row read with the dispatcher's view, since records arrive only in ingest and the
   // dispatcher reads only in scoring
@@ -204,13 +207,12 @@ module tm_binning
   );
 
   always_ff @(posedge decide_gclk) begin
-    if (tpc_rec_valid) begin
-      decide_record <= tpc_rec;
-      decide_slice <= slice_in;
-      decide_bin <= bin_in;
-      decide_row <= row_in;
-    end
+    decide_record <= tpc_rec[125:0];
+    decide_slice <= slice_in;
+    decide_row <= row_in;
   end
+
+  assign decide_bin = decide_record[REC_BIN +: 3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,6 +281,7 @@ module tm_binning
   end
 
   // Write the row back; the ingest that opens finds every slice empty
+  // A page number is read only while its fill is nonzero, so the open page is cleared with the rest.
   for (genvar s = 0; s < NUM_BANKS; s++) begin : g_slice
     logic write;
     logic gclk;
@@ -294,13 +297,9 @@ module tm_binning
     );
 
     always_ff @(posedge gclk) begin
-      if (rst) begin
+      if (rst || ingest_open) begin
         row <= '0;
-      end else if (ingest_open) begin
-        row.written <= '0;
-        row.next_free <= '0;
-        row.fill <= '0;
-      end else if (write) begin
+      end else begin
         row <= decide_next;
       end
     end
@@ -310,6 +309,7 @@ module tm_binning
 
   // Stage C: bank write and counter strobes
   logic bank_gclk;
+  logic [125:0] bank_wr_record;
 
   tm_clock_gate u_cg_bank (
     .clk(clk),
@@ -319,12 +319,12 @@ module tm_binning
   );
 
   always_ff @(posedge bank_gclk) begin
-    if (decide_valid && !decide_drop) begin
-      bank_wr_bank <= decide_slice;
-      bank_wr_addr <= {page, slot};
-      bank_wr_data <= decide_record;
-    end
+    bank_wr_bank <= decide_slice;
+    bank_wr_addr <= {page, slot};
+    bank_wr_record <= decide_record;
   end
+
+  assign bank_wr_data = {2'b00, bank_wr_record};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -360,9 +360,7 @@ module tm_binning
     );
 
     always_ff @(posedge gclk) begin
-      if (load) begin
-        entry <= {update_first, decide_slice, decide_bin, page};
-      end
+      entry <= {update_first, decide_slice, decide_bin, page};
     end
 
     assign queue_entries[k] = entry;
@@ -413,9 +411,7 @@ module tm_binning
 
   // Take the next update once the current one retires
   always_ff @(posedge apply_gclk) begin
-    if (queue_pop) begin
-      {apply_first, apply_word, apply_page} <= queue_entries[queue_read_pointer];
-    end
+    {apply_first, apply_word, apply_page} <= queue_entries[queue_read_pointer];
   end
 
   always_ff @(posedge clk) begin
@@ -515,9 +511,7 @@ module tm_binning
   );
 
   always_ff @(posedge dir_data_gclk) begin
-    if (dir_read_pending) begin
-      dir_rd_data <= dir_read_written ? directory_data[dir_read_copy] : 32'd0;
-    end
+    dir_rd_data <= dir_read_written ? directory_data[dir_read_copy] : 32'd0;
   end
 
   assign used_rdata = directory_data[used_read_copy];

@@ -170,21 +170,19 @@ module tm_cfg
   );
 
   always_ff @(posedge decode_gclk) begin
-    if (take) begin
-      sel_write <= ring_write;
-      sel_index <= ring_addr[3:0];
-      sel_id <= is_id;
-      sel_control <= is_control;
-      sel_status <= is_status;
-      sel_cut <= is_cut;
-      sel_window <= is_window;
-      sel_edge <= is_edge;
-      sel_its_transport <= is_its_transport;
-      sel_tpc_transport <= is_tpc_transport;
-      sel_its_material <= is_its_material;
-      sel_tpc_material <= is_tpc_material;
-      sel_counter <= is_counter;
-    end
+    sel_write <= ring_write;
+    sel_index <= ring_addr[3:0];
+    sel_id <= is_id;
+    sel_control <= is_control;
+    sel_status <= is_status;
+    sel_cut <= is_cut;
+    sel_window <= is_window;
+    sel_edge <= is_edge;
+    sel_its_transport <= is_its_transport;
+    sel_tpc_transport <= is_tpc_transport;
+    sel_its_material <= is_its_material;
+    sel_tpc_material <= is_tpc_material;
+    sel_counter <= is_counter;
   end
 
   assign sel_staging = sel_cut | sel_window | (|sel_edge) | sel_its_transport | sel_tpc_transport | sel_its_material | sel_tpc_material;
@@ -229,7 +227,7 @@ module tm_cfg
   always_ff @(posedge stage_cut_gclk) begin
     if (rst) begin
       stage_cut <= CFG_RESET.chi2_cut;
-    end else if (stage_write & sel_cut) begin
+    end else begin
       stage_cut <= ring_wdata[15:0];
     end
   end
@@ -261,7 +259,7 @@ module tm_cfg
       always_ff @(posedge word_gclk) begin
         if (rst) begin
           value <= CFG_RESET.bin_edge[2*w+k];
-        end else if (stage_write & sel_edge[w]) begin
+        end else begin
           value <= ring_wdata[16*k +: 14];
         end
       end
@@ -280,7 +278,7 @@ module tm_cfg
   always_ff @(posedge stage_its_transport_gclk) begin
     if (rst) begin
       stage_its_transport <= '0;
-    end else if (stage_write & sel_its_transport) begin
+    end else begin
       stage_its_transport <= ring_wdata;
     end
   end
@@ -295,7 +293,7 @@ module tm_cfg
   always_ff @(posedge stage_tpc_transport_gclk) begin
     if (rst) begin
       stage_tpc_transport <= '0;
-    end else if (stage_write & sel_tpc_transport) begin
+    end else begin
       stage_tpc_transport <= ring_wdata;
     end
   end
@@ -321,7 +319,7 @@ module tm_cfg
     always_ff @(posedge its_word_gclk) begin
       if (rst) begin
         its_word <= '0;
-      end else if (its_word_write) begin
+      end else begin
         its_word <= ring_wdata;
       end
     end
@@ -338,7 +336,7 @@ module tm_cfg
     always_ff @(posedge tpc_word_gclk) begin
       if (rst) begin
         tpc_word <= '0;
-      end else if (tpc_word_write) begin
+      end else begin
         tpc_word <= ring_wdata;
       end
     end
@@ -380,7 +378,7 @@ module tm_cfg
   always_ff @(posedge active_gclk) begin
     if (rst) begin
       cfg <= CFG_RESET;
-    end else if (apply) begin
+    end else begin
       cfg <= staged;
     end
   end
@@ -451,10 +449,8 @@ module tm_cfg
   );
 
   always_ff @(posedge response_gclk) begin
-    if (access) begin
-      core_rdata <= read_value;
-      core_status <= access_status;
-    end
+    core_rdata <= read_value;
+    core_status <= access_status;
   end
 
 endmodule

@@ -43,7 +43,7 @@ module tm_event_counter #(
   always_ff @(posedge high_clk) begin
     if (rst || clear) begin
       high <= '0;
-    end else if (carry) begin
+    end else begin
       high <= high + 24'd1;
     end
   end

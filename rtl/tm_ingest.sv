@@ -294,7 +294,7 @@ module tm_ingest (
       tpc_slice_drops_snapshot <= '0;
       seg_number <= '0;
       scoring_copy <= 1'b0;
-    end else if (close_now) begin
+    end else begin
       its_count <= its_index;
       tpc_tracks_snapshot <= tpc_written_count;
       its_index_drops <= its_drop_count;

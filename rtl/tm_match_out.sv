@@ -42,12 +42,10 @@ module tm_match_out (
   );
 
   always_ff @(posedge out_gclk) begin
-    if (out_load) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else begin
-        out_data <= push_data;
-      end
+    if (skid_valid) begin
+      out_data <= skid_data;
+    end else begin
+      out_data <= push_data;
     end
   end
 
@@ -59,9 +57,7 @@ module tm_match_out (
   );
 
   always_ff @(posedge skid_gclk) begin
-    if (skid_load) begin
-      skid_data <= push_data;
-    end
+    skid_data <= push_data;
   end
 
   // Hold TLAST in a flop of its own with a reset

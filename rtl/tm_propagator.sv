@@ -79,30 +79,31 @@ module tm_propagator
   );
 
   always_ff @(posedge gclk0) begin
-    if (in_valid) begin
-      x0 <= in_data[0*24 +: 24];
-      z0 <= in_data[1*24 +: 24];
-      s0 <= in_data[2*24 +: 24];
-      t0 <= in_data[3*24 +: 24];
-      q0 <= in_data[4*24 +: 24];
-      c00_0 <= in_data[5*24 +: 24];
-      c11_0 <= in_data[7*24 +: 24];
-      c20_0 <= in_data[8*24 +: 24];
-      c22_0 <= in_data[10*24 +: 24];
-      c31_0 <= in_data[12*24 +: 24];
-      c33_0 <= in_data[14*24 +: 24];
-      c44_0 <= in_data[19*24 +: 24];
-      // Compare with the bin edges here, to keep the comparators off the products' inputs
-      for (int k = 0; k < 7; k++) begin
-        above0[k] <= $signed(in_data[4*24+10 +: 14]) >= $signed(bin_edge[k]);
-      end
-      index0 <= in_index[INDEX_BITS-1:0];
+    x0 <= in_data[0*24 +: 24];
+    z0 <= in_data[1*24 +: 24];
+    s0 <= in_data[2*24 +: 24];
+    t0 <= in_data[3*24 +: 24];
+    q0 <= in_data[4*24 +: 24];
+    c00_0 <= in_data[5*24 +: 24];
+    c11_0 <= in_data[7*24 +: 24];
+    c20_0 <= in_data[8*24 +: 24];
+    c22_0 <= in_data[10*24 +: 24];
+    c31_0 <= in_data[12*24 +: 24];
+    c33_0 <= in_data[14*24 +: 24];
+    c44_0 <= in_data[19*24 +: 24];
+    // Compare with the bin edges here, to keep the comparators off the products' inputs
+    for (int k = 0; k < 7; k++) begin
+      above0[k] <= $signed(in_data[4*24+10 +: 14]) >= $signed(bin_edge[k]);
     end
+    index0 <= in_index[INDEX_BITS-1:0];
   end
 
   // Stage 1: products split into the low and high four Booth digits, curvature bin
+  // Only bits 32:8 of a low half reach the sums, and the variance sums drop the top bit.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [32:0] ds_low, dt_low, kq_low, d20_low, d22_low, d31_low, d33_low;
   logic signed [32:0] ds_high, dt_high, kq_high, d20_high, d22_high, d31_high, d33_high;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   tm_booth_product #(.WIDTH(24)) u_ds (
     .negative(distance_negative),
@@ -169,8 +170,9 @@ module tm_propagator
 
   logic valid1;
   logic gclk1;
-  logic signed [32:0] ds_low1, dt_low1, kq_low1, d20_low1, d22_low1, d31_low1, d33_low1;
-  logic signed [32:0] ds_high1, dt_high1, kq_high1, d20_high1, d22_high1, d31_high1, d33_high1;
+  logic signed [24:0] ds_low1, dt_low1, kq_low1, d20_low1, d22_low1, d31_low1, d33_low1;
+  logic signed [32:0] ds_high1, dt_high1, kq_high1;
+  logic signed [31:0] d20_high1, d22_high1, d31_high1, d33_high1;
   logic signed [23:0] x1, z1, s1, q1, c00_1, c11_1, c22_1, c33_1, c44_1;
   logic [13:0] tgl1;
   logic [2:0] bin_count;
@@ -192,49 +194,48 @@ module tm_propagator
   );
 
   always_ff @(posedge gclk1) begin
-    if (valid0) begin
-      ds_low1 <= ds_low;
-      ds_high1 <= ds_high;
-      dt_low1 <= dt_low;
-      dt_high1 <= dt_high;
-      kq_low1 <= kq_low;
-      kq_high1 <= kq_high;
-      d20_low1 <= d20_low;
-      d20_high1 <= d20_high;
-      d22_low1 <= d22_low;
-      d22_high1 <= d22_high;
-      d31_low1 <= d31_low;
-      d31_high1 <= d31_high;
-      d33_low1 <= d33_low;
-      d33_high1 <= d33_high;
-      bin1 <= bin_count;
-      x1 <= x0;
-      z1 <= z0;
-      s1 <= s0;
-      q1 <= q0;
-      tgl1 <= t0[23:10];
-      c00_1 <= c00_0;
-      c11_1 <= c11_0;
-      c22_1 <= c22_0;
-      c33_1 <= c33_0;
-      c44_1 <= c44_0;
-      index1 <= index0;
-    end
+    ds_low1 <= ds_low[32:8];
+    ds_high1 <= ds_high;
+    dt_low1 <= dt_low[32:8];
+    dt_high1 <= dt_high;
+    kq_low1 <= kq_low[32:8];
+    kq_high1 <= kq_high;
+    d20_low1 <= d20_low[32:8];
+    d20_high1 <= d20_high[31:0];
+    d22_low1 <= d22_low[32:8];
+    d22_high1 <= d22_high[31:0];
+    d31_low1 <= d31_low[32:8];
+    d31_high1 <= d31_high[31:0];
+    d33_low1 <= d33_low[32:8];
+    d33_high1 <= d33_high[31:0];
+    bin1 <= bin_count;
+    x1 <= x0;
+    z1 <= z0;
+    s1 <= s0;
+    q1 <= q0;
+    tgl1 <= t0[23:10];
+    c00_1 <= c00_0;
+    c11_1 <= c11_0;
+    c22_1 <= c22_0;
+    c33_1 <= c33_0;
+    c44_1 <= c44_0;
+    index1 <= index0;
   end
 
   // Stage 2: sums of the partial products
   logic signed [32:0] phi_sum, z_sum, snp_sum;
-  logic signed [32:0] d22_sum, d33_sum;
-  logic signed [32:0] vx_sum, vz_sum;
+  logic signed [31:0] d22_sum, d33_sum;
+  logic signed [31:0] vx_sum, vz_sum;
 
   // Fold the addend in scaled up so that one shift gives the floor of the sum
-  assign phi_sum = (33'(x1) <<< 4) + 33'(ds_high1) + 33'(ds_low1 >>> 8);
-  assign z_sum = (33'(z1) <<< 4) + 33'(dt_high1) + 33'(dt_low1 >>> 8);
-  assign snp_sum = (33'(s1) <<< 4) + 33'(kq_high1) + 33'(kq_low1 >>> 8);
-  assign d22_sum = 33'(d22_high1) + 33'(d22_low1 >>> 8);
-  assign d33_sum = 33'(d33_high1) + 33'(d33_low1 >>> 8);
-  assign vx_sum = (33'(c00_1) <<< 3) + 33'(d20_high1) + 33'(d20_low1 >>> 8);
-  assign vz_sum = (33'(c11_1) <<< 3) + 33'(d31_high1) + 33'(d31_low1 >>> 8);
+  // The variance sums are one bit narrower, since their top bit is never kept.
+  assign phi_sum = (33'(x1) <<< 4) + ds_high1 + 33'(ds_low1);
+  assign z_sum = (33'(z1) <<< 4) + dt_high1 + 33'(dt_low1);
+  assign snp_sum = (33'(s1) <<< 4) + kq_high1 + 33'(kq_low1);
+  assign d22_sum = d22_high1 + 32'(d22_low1);
+  assign d33_sum = d33_high1 + 32'(d33_low1);
+  assign vx_sum = (32'(c00_1) <<< 3) + d20_high1 + 32'(d20_low1);
+  assign vz_sum = (32'(c11_1) <<< 3) + d31_high1 + 32'(d31_low1);
 
   logic valid2;
   logic gclk2;
@@ -263,31 +264,31 @@ module tm_propagator
   );
 
   always_ff @(posedge gclk2) begin
-    if (valid1) begin
-      phi2 <= sat14(20'(phi_sum >>> 14));
-      z2 <= sat14(20'(z_sum >>> 14));
-      snp2 <= sat14(20'(snp_sum >>> 14));
-      tgl2 <= tgl1;
-      w22_2 <= 28'(d22_sum >>> 4);
-      w33_2 <= 28'(d33_sum >>> 4);
-      vx_partial2 <= 29'(vx_sum >>> 3);
-      vz_partial2 <= 29'(vz_sum >>> 3);
-      q2 <= q1;
-      c22_2 <= c22_1;
-      c33_2 <= c33_1;
-      c44_2 <= c44_1;
-      eloss_negative2 <= eloss_negative;
-      eloss_one2 <= eloss_one;
-      eloss_two2 <= eloss_two;
-      bin2 <= bin1;
-      index2 <= index1;
-    end
+    phi2 <= sat14(20'(phi_sum >>> 14));
+    z2 <= sat14(20'(z_sum >>> 14));
+    snp2 <= sat14(20'(snp_sum >>> 14));
+    tgl2 <= tgl1;
+    w22_2 <= 28'(d22_sum >>> 4);
+    w33_2 <= 28'(d33_sum >>> 4);
+    vx_partial2 <= 29'(vx_sum >>> 3);
+    vz_partial2 <= 29'(vz_sum >>> 3);
+    q2 <= q1;
+    c22_2 <= c22_1;
+    c33_2 <= c33_1;
+    c44_2 <= c44_1;
+    eloss_negative2 <= eloss_negative;
+    eloss_one2 <= eloss_one;
+    eloss_two2 <= eloss_two;
+    bin2 <= bin1;
+    index2 <= index1;
   end
 
   // Stage 3: second products of the variance chain, energy loss, material variances
   logic [15:0] ms_snp2, ms_tgl2, eloss_var2;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [36:0] dw22_low, dw22_high, dw33_low, dw33_high;
   logic signed [32:0] eq_low, eq_high;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign ms_snp2 = transport.material[bin2].ms_snp;
   assign ms_tgl2 = transport.material[bin2].ms_tgl;
@@ -322,8 +323,10 @@ module tm_propagator
 
   logic valid3;
   logic gclk3;
-  logic signed [36:0] dw22_low3, dw22_high3, dw33_low3, dw33_high3;
-  logic signed [32:0] eq_low3, eq_high3;
+  logic signed [28:0] dw22_low3, dw33_low3;
+  logic signed [35:0] dw22_high3, dw33_high3;
+  logic signed [24:0] eq_low3;
+  logic signed [32:0] eq_high3;
   logic signed [28:0] vx_partial3, vz_partial3;
   logic signed [24:0] var_snp3, var_tgl3, var_qpt3;
   logic signed [23:0] q3;
@@ -339,36 +342,34 @@ module tm_propagator
   );
 
   always_ff @(posedge gclk3) begin
-    if (valid2) begin
-      dw22_low3 <= dw22_low;
-      dw22_high3 <= dw22_high;
-      dw33_low3 <= dw33_low;
-      dw33_high3 <= dw33_high;
-      eq_low3 <= eq_low;
-      eq_high3 <= eq_high;
-      var_snp3 <= 25'(c22_2) + 25'($signed({1'b0, ms_snp2}));
-      var_tgl3 <= 25'(c33_2) + 25'($signed({1'b0, ms_tgl2}));
-      var_qpt3 <= 25'(c44_2) + 25'($signed({1'b0, eloss_var2}));
-      vx_partial3 <= vx_partial2;
-      vz_partial3 <= vz_partial2;
-      q3 <= q2;
-      phi3 <= phi2;
-      z3 <= z2;
-      snp3 <= snp2;
-      tgl3 <= tgl2;
-      bin3 <= bin2;
-      index3 <= index2;
-    end
+    dw22_low3 <= dw22_low[36:8];
+    dw22_high3 <= dw22_high[35:0];
+    dw33_low3 <= dw33_low[36:8];
+    dw33_high3 <= dw33_high[35:0];
+    eq_low3 <= eq_low[32:8];
+    eq_high3 <= eq_high;
+    var_snp3 <= 25'(c22_2) + 25'($signed({1'b0, ms_snp2}));
+    var_tgl3 <= 25'(c33_2) + 25'($signed({1'b0, ms_tgl2}));
+    var_qpt3 <= 25'(c44_2) + 25'($signed({1'b0, eloss_var2}));
+    vx_partial3 <= vx_partial2;
+    vz_partial3 <= vz_partial2;
+    q3 <= q2;
+    phi3 <= phi2;
+    z3 <= z2;
+    snp3 <= snp2;
+    tgl3 <= tgl2;
+    bin3 <= bin2;
+    index3 <= index2;
   end
 
   // Stage 4: full variances, propagated curvature, first codes
-  logic signed [36:0] vx_total, vz_total;
+  logic signed [35:0] vx_total, vz_total;
   logic signed [33:0] qpt_sum;
   logic [7:0] code_snp, code_tgl, code_qpt;
 
-  assign vx_total = (37'(vx_partial3) <<< 4) + dw22_high3 + (dw22_low3 >>> 8);
-  assign vz_total = (37'(vz_partial3) <<< 4) + dw33_high3 + (dw33_low3 >>> 8);
-  assign qpt_sum = (34'(q3) <<< 8) + 34'(eq_high3) + 34'(eq_low3 >>> 8);
+  assign vx_total = (36'(vx_partial3) <<< 4) + dw22_high3 + 36'(dw22_low3);
+  assign vz_total = (36'(vz_partial3) <<< 4) + dw33_high3 + 36'(dw33_low3);
+  assign qpt_sum = (34'(q3) <<< 8) + 34'(eq_high3) + 34'(eq_low3);
 
   tm_enc8 #(.WIDTH(25)) u_enc_snp (
     .value(var_snp3),
@@ -401,26 +402,27 @@ module tm_propagator
   );
 
   always_ff @(posedge gclk4) begin
-    if (valid3) begin
-      var_phi4 <= 32'(vx_total >>> 4);
-      var_z4 <= 32'(vz_total >>> 4);
-      qpt4 <= sat14(20'(qpt_sum >>> 18));
-      code_snp4 <= code_snp;
-      code_tgl4 <= code_tgl;
-      code_qpt4 <= code_qpt;
-      phi4 <= phi3;
-      z4 <= z3;
-      snp4 <= snp3;
-      tgl4 <= tgl3;
-      bin4 <= bin3;
-      index4 <= index3;
-    end
+    var_phi4 <= 32'(vx_total >>> 4);
+    var_z4 <= 32'(vz_total >>> 4);
+    qpt4 <= sat14(20'(qpt_sum >>> 18));
+    code_snp4 <= code_snp;
+    code_tgl4 <= code_tgl;
+    code_qpt4 <= code_qpt;
+    phi4 <= phi3;
+    z4 <= z3;
+    snp4 <= snp3;
+    tgl4 <= tgl3;
+    bin4 <= bin3;
+    index4 <= index3;
   end
 
   // Stage 5: last codes, the record and its azimuth slice
   logic [7:0] code_phi, code_z;
   logic [4:0] slice4;
   logic gclk5;
+  logic [2:0] bin5;
+  logic [INDEX_BITS-1:0] index5;
+  logic [REC_INDEX-1:0] fields5;
 
   // Clamp tracks outside the quadrant into the edge slices
   always_comb begin
@@ -449,12 +451,14 @@ module tm_propagator
   );
 
   always_ff @(posedge gclk5) begin
-    if (valid4) begin
-      out_record <= {2'b00, bin4, 13'(index4), code_qpt4, code_tgl4, code_snp4, code_z, code_phi,
-                     qpt4, tgl4, snp4, z4, phi4};
-      out_slice <= slice4;
-    end
+    bin5 <= bin4;
+    index5 <= index4;
+    fields5 <= {code_qpt4, code_tgl4, code_snp4, code_z, code_phi, qpt4, tgl4, snp4, z4, phi4};
+    out_slice <= slice4;
   end
+
+  // Fill in the record bits that are always 0
+  assign out_record = {2'b00, bin5, 13'(index5), fields5};
 
   // Advance the valid bits
   always_ff @(posedge clk) begin

@@ -222,11 +222,9 @@ module tm_ring_node (
   );
 
   always_ff @(posedge hold_gclk) begin
-    if (handshake_start) begin
-      ring_addr <= frame_addr;
-      ring_wdata <= frame_data;
-      ring_write <= frame_write;
-    end
+    ring_addr <= frame_addr;
+    ring_wdata <= frame_data;
+    ring_write <= frame_write;
   end
 
   // Response frame

@@ -29,7 +29,8 @@ module tm_sat_counter #(
       value <= '0;
     end else if (clear) begin
       value <= '0;
-    end else if (increment && (value != LIMIT)) begin
+    end else if (value != LIMIT) begin
+      // Hold at the limit, which the gate does not see
       value <= value + 1'b1;
     end
   end

@@ -10,7 +10,9 @@ module tm_xbar #(
   input  logic                         bank_wr_valid,
   input  logic [4:0]                   bank_wr_bank,
   input  logic [7:0]                   bank_wr_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0]                 bank_wr_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                         bank_wr_busy,
 
   input  logic [LANES-1:0]             req_start,
@@ -75,17 +77,15 @@ module tm_xbar #(
   logic write_valid;
   logic [4:0] write_bank;
   logic [7:0] write_addr;
-  logic [127:0] write_data;
+  logic [125:0] write_data;
   logic write_clk;
 
-  tm_clock_gate u_gate_write (.clk(clk), .enable(bank_wr_valid | rst), .scan_en(scan_en), .gclk(write_clk));
+  tm_clock_gate u_gate_write (.clk(clk), .enable(bank_wr_valid), .scan_en(scan_en), .gclk(write_clk));
 
   always_ff @(posedge write_clk) begin
-    if (bank_wr_valid) begin
-      write_bank <= bank_wr_bank;
-      write_addr <= bank_wr_addr;
-      write_data <= bank_wr_data;
-    end
+    write_bank <= bank_wr_bank;
+    write_addr <= bank_wr_addr;
+    write_data <= bank_wr_data[125:0];
   end
 
   always_ff @(posedge clk) begin
@@ -147,13 +147,11 @@ module tm_xbar #(
       end
     end
 
-    tm_clock_gate u_gate_response (.clk(clk), .enable(load | rst), .scan_en(scan_en), .gclk(response_clk));
+    tm_clock_gate u_gate_response (.clk(clk), .enable(load), .scan_en(scan_en), .gclk(response_clk));
 
     always_ff @(posedge response_clk) begin
-      if (load) begin
-        data_q <= data;
-        bank_q <= bank;
-      end
+      data_q <= data;
+      bank_q <= bank;
     end
 
     always_ff @(posedge clk) begin

@@ -14,7 +14,7 @@ module tm_xbar_group #(
   input  logic                         wr_valid,
   input  logic [2:0]                   wr_bank,
   input  logic [7:0]                   wr_addr,
-  input  logic [127:0]                 wr_data,
+  input  logic [125:0]                 wr_data,
   output logic                         wr_busy,
 
   output logic [LANES-1:0]             rsp_valid,
@@ -57,11 +57,12 @@ module tm_xbar_group #(
     end
   end
 
+  // Let an idle bank's address follow the read address, which is 0, since the macro ignores it
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       if (write_here[k]) begin
         pin_addr[k] <= wr_addr;
-      end else if (rd_valid[k]) begin
+      end else begin
         pin_addr[k] <= rd_addr[k];
       end
     end
@@ -71,19 +72,18 @@ module tm_xbar_group #(
   for (genvar p = 0; p < 4; p++) begin : g_pair
     logic pair_load;
     logic pair_clk;
-    logic [127:0] data;
+    logic [125:0] data;
 
     assign pair_load = wr_valid & (wr_bank[2:1] == 2'(p));
 
-    tm_clock_gate u_gate_pair (.clk(clk), .enable(pair_load | rst), .scan_en(scan_en), .gclk(pair_clk));
+    tm_clock_gate u_gate_pair (.clk(clk), .enable(pair_load), .scan_en(scan_en), .gclk(pair_clk));
 
     always_ff @(posedge pair_clk) begin
-      if (pair_load) begin
-        data <= wr_data;
-      end
+      data <= wr_data;
     end
 
-    assign pair_data[p] = data;
+    // Tie the two top bits, which are 0 in every record
+    assign pair_data[p] = {2'b00, data};
   end
 
   // Banks, edge 2
@@ -117,13 +117,11 @@ module tm_xbar_group #(
       end
     end
 
-    tm_clock_gate u_gate_response (.clk(clk), .enable(response_load[l] | rst), .scan_en(scan_en), .gclk(response_clk[l]));
+    tm_clock_gate u_gate_response (.clk(clk), .enable(response_load[l]), .scan_en(scan_en), .gclk(response_clk[l]));
 
     always_ff @(posedge response_clk[l]) begin
-      if (response_load[l]) begin
-        data_q <= data;
-        bank_q <= bank;
-      end
+      data_q <= data;
+      bank_q <= bank;
     end
 
     assign rsp_data[l] = data_q;
