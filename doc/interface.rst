@@ -206,7 +206,8 @@ Bits 63:62 give the beat type: 00 for a match, 01 for a trailer.
    * - 31:18
      - TPC drops (index beyond 8,191, or slice full), saturating at 16,383
    * - 17:4
-     - candidate drops, saturating at 16,383
+     - scoring passes of the segment (1 unless a store compacted), saturating at
+       16,383
    * - others
      - 0
 
@@ -381,27 +382,29 @@ Configuration written to them takes effect only through a commit.
      - CANDIDATES_SCORED
      - RO
      - 0
-     - pairs scored by all lanes
+     - pairs scored by all lanes, in every pass
    * - 0x0046
-     - CANDIDATE_DROPS
+     - SCORING_PASSES
      - RO
      - 0
-     - candidates dropped because a lane's store was full
+     - scoring passes of the last segment scored
    * - 0x0047
      - SCORING_CYCLES
      - RO
      - 0
-     - cycles from scoring start to scoring end
+     - cycles from the start of the first scoring pass to the end of the last,
+       compactions and the arbitration of earlier passes included
    * - 0x0048
      - LANE_BUSY_CYCLES
      - RO
      - 0
-     - lane cycles with a pending page, summed over lanes
+     - lane cycles with a pending record outside a compaction, summed over lanes
    * - 0x0049
      - LANE_CONTENTION_CYCLES
      - RO
      - 0
-     - lane cycles with a pending page and no grant, summed over lanes
+     - lane cycles with a pending record, outside a compaction and with no grant,
+       summed over lanes
    * - 0x004A
      - MATCHES
      - RO
@@ -483,7 +486,8 @@ Where requests meet
        bin's word.
    * - A bank written by the binning unit while a lane wants to read it
      - Cannot occur: scoring starts only after the last record write of the
-       segment has completed, and the next ingest opens only after scoring ends.
+       segment has completed, and the next ingest opens only after scoring ends
+       (after the last arbitration of a segment of several passes).
    * - Two lanes request one bank in one cycle
      - One is granted by the bank's rotating priority; the other waits. Only
        the order of scoring changes, never the candidates found.
@@ -498,7 +502,11 @@ Where requests meet
      - The lower ITS index goes first, then the lower TPC index.
    * - Two candidates of one ITS or TPC track
      - The first in key order is accepted; the other is dropped in arbitration.
-   * - More than 256 candidates for one lane
-     - Further candidates of that lane are dropped and counted. Which ones are
-       kept depends on bank contention and is not specified; the sum of kept and
-       dropped candidates is exact.
+   * - More candidates for one lane than its store holds
+     - No candidate is lost. The lane compacts its store and the segment is
+       scored in further passes over higher keys, so the matches are the same
+       as with an unlimited store. The number of passes depends on bank
+       contention when LANES is above 1, and on the order in which a track's
+       records are read. A segment with N pairs under the cut takes one pass if
+       N is below 240, and otherwise at most 1 + N / 128 passes; with LANES = 1
+       it takes at least two once N reaches 240.

@@ -46,7 +46,7 @@ Units
      - One pair scored per cycle; candidates under the cut written to the store
    * - Candidate sorters
      - ``tm_cand_sorter`` (LANES copies)
-     - Candidate store, and passes that deliver the store in key order
+     - Candidate store, compaction, and sweeps that deliver the store in key order
    * - Arbiter
      - ``tm_arbiter``
      - Merge of the sorters, used flags, match stream and trailers
@@ -65,11 +65,8 @@ LANES is the sizing parameter, planned at 5 with a range of 2 to 6. Trial
 synthesis sets it to come nearest 88,000 cells. Each lane with its crossbar port
 and sorter came to about 25,000 cells and the rest of the block to about 81,000,
 so LANES is 1: 105,849 cells, where 2 lanes give 132,368, above what the sign-off
-fits on this machine in one level. Note that one lane stores at most 256
-candidates, so a segment with more pairs under the cut than that drops the rest
-and counts them (see Where requests meet in :doc:`interface`). With a cut that
-admits one pair for each of 1,024 ITS tracks, three quarters of the candidates
-of a full segment are dropped.
+fits on this machine in one level. With one lane a segment with more than about
+240 pairs under the cut is scored in several passes (see Scoring passes).
 
 Memories
 --------
@@ -206,14 +203,16 @@ Segment pipeline
 ----------------
 
 A segment passes through ingest, scoring and arbitration. Ingest N can overlap
-arbitration N-1, and nothing else overlaps. Each phase ends on a condition, not a
+the arbitration of segment N-1 when N-1 was scored in one pass, and nothing else
+overlaps. Each phase ends on a condition, not a
 count of cycles.
 
 Ingest
 ~~~~~~
 
-An ingest opens after rst_n, and again when scoring of the previous segment
-ends. Both streams are aligned as :doc:`interface` describes, and then both
+An ingest opens after rst_n, and again when the previous segment's scoring ends
+if that segment took one pass, or when the arbitration of its last pass ends if it
+took several (see Scoring passes). Both streams are aligned as :doc:`interface` describes, and then both
 are taken at up to one beat per cycle each. A pending commit is applied in the
 first cycle of an open ingest in which no beat of the segment has passed into a
 propagator; no beat passes in that cycle. A stream that has delivered TLAST holds
@@ -237,7 +236,10 @@ follows, and its address is page * 8 + slot:
 
 A slice therefore holds at most 256 records.
 
-The directory copy of segment N is macro N mod 2. It holds one 32-bit word for
+The directory copy of a segment alternates between the two macros with every
+segment that closes, starting from macro 0 after rst_n. Segment N below is the
+N-th segment closed since rst_n, not the segment number of its beats, which can
+skip values when alignment discards a segment, and its copy is macro N mod 2. It holds one 32-bit word for
 each slice and bin, at address s * 8 + b, with a bit for each page that holds a
 record of that bin. Updates pass through a queue and are applied one at a time.
 A written flag for each slice and bin is cleared when the ingest opens. The first
@@ -280,33 +282,109 @@ has been requested; reads still in flight are tagged with their track.
 
 A read returns at the lane's input register exactly five cycles after its grant
 is registered, from every bank. Each record read is scored: this is one
-candidate scored. A candidate under the cut is written to the lane's store. A
-lane stores at most 256 candidates and drops and counts the rest.
-
-Scoring ends when every lane is empty, no read is in flight and the last
-candidate write has completed. The scoring counters are snapshotted then, and
-the next ingest opens.
+candidate scored. A candidate under the cut whose key lies in the pass interval
+(see below) is written to the lane's store.
 
 With no contention a lane scores one candidate in every cycle in which it holds a
-pending record, so candidates scored equal lane busy cycles.
+pending record and is not held for a compaction, so candidates scored equal lane
+busy cycles.
+
+Scoring passes
+~~~~~~~~~~~~~~
+
+The key of a candidate is {chi-square, ITS index, TPC index}, 39 bits, and no two
+candidates of a segment share a key. A store holds 256 candidates, fewer than a
+segment can have, so scoring runs in one or more passes over successive key
+intervals. Each interval is chosen during its pass so that every lane holds every
+candidate of the interval among the tracks it scored, and the arbitration of a pass takes exactly the
+candidates of its interval. The matches of a segment are therefore the greedy
+assignment over every pair under the cut, in ascending key order, whatever their
+number.
+
+Pass p has a floor F (no floor in the first pass) and each lane has a ceiling C.
+At the start of every pass each ceiling returns to the largest key and each store
+is emptied (its count returns to 0; sorter sweeps read only the addresses below
+the count, since the macros hold arbitrary data after power-up). A lane writes a candidate to its store only if
+its key is above F and not above C. The dispatcher runs through the ITS tracks
+in the same bit-reversed order in every pass, and from the second pass on it
+skips every track whose ITS used flag is set, since none of its pairs can be
+accepted.
+
+When a lane's store holds 240 entries, the lane compacts it:
+
+1. The lane stops requesting banks. The 16 free entries take the candidates
+   still in flight between grant and store: at most one a cycle over the grant
+   register, five cycles of read latency (six if a sixth is added), the eight
+   scoring stages and the write, so at most 15. Each lane checks by assertion
+   that its store never takes a write when full.
+2. Once the last of them is written, the sorter finds the 128th smallest key in
+   the store in 16 sweeps of its 8-entry insertion register, and that key
+   becomes the lane's ceiling.
+3. The sorter copies the 128 entries at or below the ceiling to addresses 0 to
+   127 in one further sweep, and the lane resumes at address 128.
+
+A compaction takes about 4,700 cycles, counted from the cycle in which the lane
+stops requesting to the cycle in which it resumes; these cycles count neither as
+busy nor as contention cycles. Every candidate of the pass with a key in
+(F, C] has then been written and kept, since any candidate that was not written
+or was discarded lies above the ceiling that excluded it.
+
+A pass ends when the dispatcher has passed the last index of the bit-reversed
+order, every lane is empty, no read is in flight, the last candidate write has
+completed and no compaction is running. Its bound B is the smallest
+ceiling of all lanes. The pass is the last one if no lane compacted (B is the
+largest key). Otherwise the arbitration of the pass takes the stored candidates
+with keys in (F, B], and the next pass starts with F = B once that arbitration
+has ended. A lane whose ceiling lies above B also holds candidates above B, which
+its sorter skips, and which the next pass scores again.
+
+Every pass but the last arbitrates at least the 128 candidates that the lane with
+the smallest ceiling kept, so a segment with N pairs under the cut (each counted
+once, in the pass that arbitrates it) takes at most 1 + N / 128 passes. With the
+largest window (3 slices of up to 256 records), N is at most 786,432. A pass
+takes the scoring cycles of the tracks it dispatches, plus about 4,700 cycles for
+each compaction and the cycles of its arbitration. In the workload no store
+compacts and a segment takes one pass. With one lane a segment takes one pass
+exactly when it has fewer than 240 pairs under the cut, so a full segment with a
+pair for every ITS track always takes several. A segment in which each of the
+1,024 ITS tracks has one pair at chi-square 2 and one at chi-square 20 takes about
+seven passes with one lane, 17 compactions and about 1.1 million cycles, against
+0.29 million for one pass with an unlimited store, since every pass before the
+last arbitrates between 128 and 239 of the pairs at chi-square 2 and the tracks
+so matched are skipped afterwards. The worst case, a cut near 65,535 with all
+1,024 ITS tracks seeing the same 768 TPC records, takes over a thousand passes
+and about 270 million cycles (0.19 s). Both input streams are held meanwhile,
+because the next ingest waits for the last arbitration. The figures of the test
+cases are in their run record.
+
+Scoring ends when the last pass ends. The scoring counters are snapshotted then.
+In a segment of one pass the next ingest opens at once. In a segment of several
+passes it opens when the arbitration of the last pass has ended, because that
+arbitration uses the other directory copy (see Arbitration).
 
 Arbitration
 ~~~~~~~~~~~
 
-The directory copy of segment N is cleared (256 cycles) and then serves as the
-TPC used bitmap: address = bank address, bit = bank number. ITS used flags are
-1,024 flops, cleared at the start.
+A segment is arbitrated once for each pass. The TPC used bitmap is a directory
+copy: address = bank address, bit = bank number. In a segment of one pass it is
+the segment's own copy, N mod 2, which is no longer needed once scoring ends.
+In a segment of several passes the segment's own copy is still read by the next
+pass, so the bitmap is the other copy, (N + 1) mod 2, which no ingest writes
+until the last pass has been arbitrated. The bitmap is cleared (256 cycles)
+before the first arbitration of the segment. The ITS used flags are 1,024 flops,
+also cleared before the first arbitration. Both are kept from pass to pass.
 
-Each lane's sorter makes passes over its store and keeps, in an 8-entry
-insertion register, the smallest keys above the last key it emitted. The key is
-{chi-square, ITS index, TPC index}. A LANES-way merge takes the smallest head
-each time. A pair whose ITS or TPC track is used is dropped, and any other pair
-is accepted, marked used and sent. After the last pair the trailer goes out with
-TLAST. It carries the counters snapshotted at segment close and at scoring end,
-never live counters of the next ingest.
+Each lane's sorter sweeps its store and keeps, in an 8-entry insertion register,
+the smallest keys above the last key it emitted and not above B. A LANES-way
+merge takes the smallest head each time. A pair whose ITS or TPC track is used is
+dropped, and any other pair is accepted, marked used and sent. After the last
+pair of the last pass the trailer goes out with TLAST. It carries the counters
+snapshotted at segment close and at scoring end, never live counters of the next
+ingest.
 
-The result is the greedy assignment over all stored candidates in ascending key
-order, and does not depend on which lane scored which pair.
+The result is the greedy assignment over all pairs under the cut in ascending key
+order, and does not depend on which lane scored which pair, nor on the number of
+passes.
 
 Crossbar and bank latency
 -------------------------
