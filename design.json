@@ -70,17 +70,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=basic",
-      "+test=basic +seed=2",
+      "+test=basic,overflow +seed=2",
       "+test=workload",
       "+test=limits",
-      "+test=overflow",
-      "+test=contention_free",
-      "+test=commit",
+      "+test=contention_free,commit",
       "+test=align",
       "+test=ring",
-      "+test=core_reset",
+      "+test=core_reset,pass_reset",
       "+test=ring_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=full",
+      "+test=shared,boundary"
     ]
   },
   "spec": "doc/specification.rst",

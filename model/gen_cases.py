@@ -329,7 +329,7 @@ class Case:
         self.segments += 1
         print(f"  segment 0x{number:02x}: {len(its)} ITS, {len(tpc)} TPC beats")
 
-    def finish(self, exact=None):
+    def finish(self):
         started = time.time()
         results, ring = tm.Matcher().run(self.its, self.tpc, self.ops)
         segments, _ = tm.align(self.its, self.tpc)
@@ -338,10 +338,6 @@ class Case:
         for result, refused in zip(ring, self.refused):
             if (result.status == tm.STATUS_REFUSED) != refused:
                 raise RuntimeError(f"{self.name}: ring write {result} refused={refused} expected")
-        for position, result in enumerate(results):
-            wanted = True if exact is None else exact[position]
-            if result.exact != wanted:
-                raise RuntimeError(f"{self.name}: segment {position} exact={result.exact}")
 
         # write the files
         folder = CASES / self.name
@@ -357,8 +353,9 @@ class Case:
         for r in results:
             words = [0xFFFFFFFF if w is None else w & 0xFFFFFFFF for w in r.counters]
             counters.append("".join(f"{w:08x}" for w in reversed(words)))
-            total = len(r.candidates)
-            summary.append(f"{(min(total, 0xFFFF) << 16) | (int(r.exact) << 8) | r.number:08x}")
+            fewest, most = r.passes
+            total = min(len(r.candidates), 0xFFFF)
+            summary.append(f"{(most << 48) | (fewest << 32) | (total << 16) | (tm.LANES << 8) | r.number:016x}")
         starts = [f"{s.its_start:04x}{s.tpc_start:04x}" for s in segments]
         files = {"its": its, "tpc": tpc, "ring": ops, "expected": expected,
                  "counters": counters, "segments": summary, "starts": starts}
@@ -368,11 +365,15 @@ class Case:
 
         # report
         for r in results:
-            matches = "-" if r.matches is None else len(r.matches)
+            passes = "1" if r.passes[1] == 1 else f"{r.passes[0]} to {r.passes[1]}"
             print(f"  segment 0x{r.number:02x}: ITS {len(r.its_records)}, TPC {r.binning.records},"
                   f" drops {r.its_index_drops}/{r.tpc_index_drops}/{r.binning.slice_drops},"
-                  f" scored {r.scored}, candidates {len(r.candidates)}, matches {matches},"
-                  f" exact {int(r.exact)}")
+                  f" scored {r.scored}, candidates {len(r.candidates)}, matches {len(r.matches)},"
+                  f" passes {passes}")
+            if r.passes[1] > 1:
+                passes, compactions, written = one_lane_passes(r.candidates)
+                print(f"  segment 0x{r.number:02x} with one lane and no reads in flight: {passes} passes,"
+                      f" {compactions} compactions, {written} store writes")
         print(f"  wrote {folder.relative_to(ROOT)}: {len(its)} ITS, {len(tpc)} TPC, {len(ops)} ring,"
               f" {len(expected)} expected lines ({time.time() - started:.1f} s)")
         return results
@@ -881,7 +882,7 @@ def case_overflow():
     case.segment(0x60, its, tpc)
     its, tpc = realistic(case.tracks(), 50, 300, 0.6, its_clones=2, tpc_clones=2)
     case.segment(0x61, its, tpc)
-    case.finish(exact=[False, True])
+    case.finish()
 
 
 def case_contention_free():
@@ -1003,10 +1004,222 @@ def case_ring():
     case.finish()
 
 
+# Several scoring passes
+
+def one_lane_passes(candidates):
+    """Passes of one lane that sees the candidates in scoring order, with none in flight."""
+    largest = (1 << 16, 0, 0)
+    floor = None
+    its_used = set()
+    tpc_used = set()
+    passes = 0
+    compactions = 0
+    written = 0
+    while True:
+        passes += 1
+        ceiling = largest
+        store = []
+
+        # write the pass interval, compacting at 240 entries
+        for c in candidates:
+            if passes > 1 and c.its_index in its_used:
+                continue
+            if (floor is None or c.key > floor) and c.key <= ceiling:
+                store.append(c)
+                written += 1
+                if len(store) == tm.COMPACT_ENTRIES:
+                    store.sort(key=lambda c: c.key)
+                    store = store[:tm.KEPT_ENTRIES]
+                    ceiling = store[-1].key
+                    compactions += 1
+
+        # arbitrate up to the bound
+        for c in sorted(store, key=lambda c: c.key):
+            if c.key <= ceiling and c.its_index not in its_used and (c.bank, c.address) not in tpc_used:
+                its_used.add(c.its_index)
+                tpc_used.add((c.bank, c.address))
+        if ceiling == largest:
+            return passes, compactions, written
+        floor = ceiling
+
+
+# Default edges put bin b's centre here, in record units
+BIN_CENTRES = (-3584, -2560, -1536, -512, 512, 1536, 2560, 3584)
+
+
+def exact_fields(slice_index, bin_index, offsets=(0, 0, 0, 0, 0), variance=2048):
+    """Beat fields that give exactly these record parameters, with zero transport.
+
+    A variance of 2,048 on both sides gives a summed variance of 4,096, for
+    which each chi-square term is exactly r^2 in sixteenths.
+    """
+    centre = (slice_index * 256 - 4096 + 128, 0, 0, 0, BIN_CENTRES[bin_index])
+    params = [c + o for c, o in zip(centre, offsets)]
+    covariance = []
+    for row in range(5):
+        for column in range(row + 1):
+            covariance.append(variance if row == column else 0)
+    return [p << 10 for p in params] + covariance
+
+
+def plus(base, offsets):
+    return tuple(a + b for a, b in zip(base, offsets))
+
+
+def check_chi2(case, pairs):
+    for its, tpc, value in pairs:
+        got = tm.chi2(case.tracks().record(its, "its"), case.tracks().record(tpc, "tpc"))
+        if got != value:
+            raise RuntimeError(f"{case.name}: pair at chi-square {got}, meant {value}")
+
+
+def all_cells(rng, count):
+    cells = [(s, b) for s in range(tm.SLICES) for b in range(tm.BINS)]
+    return rng.sample(cells, count)
+
+
+def case_full():
+    case = Case("full", 1001)
+    case.configure(make_config(cut=0x180, window_slice=0, window_bin=0))
+    rng = case.rng
+    its = []
+    tpc = []
+    pairs = []
+
+    # Give each ITS track a partner at chi-square 2 (z and snp off by 4) and an
+    # accidental one at 20 (z off by 16, snp by 8). Four tracks share a cell,
+    # 3,000 apart in z, so no other pair comes near the cut.
+    for s, b in all_cells(rng, tm.SLICES * tm.BINS):
+        for k in range(4):
+            base = (0, -4500 + 3000 * k, rng.randrange(-2000, 2000), rng.randrange(-2000, 2000), 0)
+            track = exact_fields(s, b, base)
+            true = exact_fields(s, b, plus(base, (0, 4, 4, 0, 0)))
+            accidental = exact_fields(s, b, plus(base, (0, 16, 8, 0, 0)))
+            its.append(track)
+            tpc += [true, accidental]
+            pairs += [(track, true, 32), (track, accidental, 320)]
+    check_chi2(case, pairs[:64])
+    rng.shuffle(its)
+    rng.shuffle(tpc)
+    case.segment(0xB0, its, tpc)
+    results = case.finish()
+    r = results[0]
+    if len(r.candidates) != 2048 or len(r.matches) != 1024 or any(m.chi2 != 32 for m in r.matches):
+        raise RuntimeError("full case does not give 2,048 candidates and 1,024 matches at chi-square 2")
+
+
+def case_shared():
+    case = Case("shared", 1102)
+    case.configure(make_config(cut=0x180, window_slice=0, window_bin=0))
+    rng = case.rng
+    its = []
+    tpc = []
+    pairs = []
+    cells = all_cells(rng, 95)
+
+    # Two ITS tracks and two equal TPC tracks per cell, every pair at chi-square 2
+    for s, b in cells[:75]:
+        base = (0, rng.randrange(-4000, 4000), rng.randrange(-2000, 2000), rng.randrange(-2000, 2000), 0)
+        first = exact_fields(s, b, base)
+        second = exact_fields(s, b, plus(base, (0, 0, 8, 0, 0)))
+        partner = exact_fields(s, b, plus(base, (0, 4, 4, 0, 0)))
+        its += [first, second]
+        tpc += [partner, list(partner)]
+        pairs += [(first, partner, 32), (second, partner, 32)]
+
+    # single pairs at chi-square 1 and 4
+    for n, (s, b) in enumerate(cells[75:]):
+        base = (0, rng.randrange(-4000, 4000), rng.randrange(-2000, 2000), rng.randrange(-2000, 2000), 0)
+        offsets = (0, 4, 0, 0, 0) if n % 2 else (0, 8, 0, 0, 0)
+        its.append(exact_fields(s, b, base))
+        tpc.append(exact_fields(s, b, plus(base, offsets)))
+        pairs.append((its[-1], tpc[-1], 16 if n % 2 else 64))
+    check_chi2(case, pairs)
+    rng.shuffle(its)
+    rng.shuffle(tpc)
+    case.segment(0xB4, its, tpc)
+    results = case.finish()
+    shared = [c for c in results[0].candidates if c.chi2 == 32]
+    if len(shared) != 300 or len(results[0].matches) != 170:
+        raise RuntimeError("shared case does not give 300 pairs at one chi-square and 170 matches")
+
+
+def case_boundary():
+    case = Case("boundary", 1203)
+    case.configure(make_config(cut=0x180, window_slice=0, window_bin=0))
+    rng = case.rng
+    its = []
+    tpc = []
+    pairs = []
+
+    # 300 pairs at 32 sixteenths with 40 just below (31) and 40 just above (33)
+    values = [31] * 40 + [32] * 300 + [33] * 40
+    rng.shuffle(values)
+    offsets = {31: (1, 5, 2, 1, 0), 32: (0, 4, 4, 0, 0), 33: (0, 5, 2, 2, 0)}
+    for n, (s, b) in enumerate(all_cells(rng, 95)):
+        for k in range(4):
+            value = values[4 * n + k]
+            base = (0, -4500 + 3000 * k, rng.randrange(-2000, 2000), rng.randrange(-2000, 2000), 0)
+            track = exact_fields(s, b, base)
+            partner = exact_fields(s, b, plus(base, offsets[value]))
+            its.append(track)
+            tpc.append(partner)
+            pairs.append((track, partner, value))
+    check_chi2(case, pairs)
+    rng.shuffle(its)
+    rng.shuffle(tpc)
+    case.segment(0xB8, its, tpc)
+    results = case.finish()
+    if len(results[0].matches) != 380:
+        raise RuntimeError("boundary case does not match all 380 pairs")
+
+    # check that the first compaction of one lane puts its ceiling inside the 32s
+    first = sorted(c.key for c in results[0].candidates[:tm.COMPACT_ENTRIES])
+    ceiling = first[tm.KEPT_ENTRIES - 1]
+    below = sum(1 for c in results[0].candidates if c.chi2 == 32 and c.key <= ceiling)
+    print(f"  first ceiling {ceiling}, with {below} pairs at 32 at or below it and {300 - below} above")
+    if ceiling[0] != 32 or below in (0, 300):
+        raise RuntimeError("boundary case puts no pass boundary inside the pairs at 32")
+
+
+def case_pass_reset():
+    case = Case("pass_reset", 1304)
+    rng = case.rng
+    its = []
+    tpc = []
+    pairs = []
+
+    # Under the reset values (slice and bin half-widths 1) keep the cells two
+    # slices and three bins apart, so each track reads only its own cell.
+    cells = [(s, b) for s in range(0, tm.SLICES, 2) for b in (1, 4, 7)]
+    for n in range(500):
+        s, b = cells[n % len(cells)]
+        k = n // len(cells)
+        base = (0, -5000 + 1000 * k, rng.randrange(-2000, 2000), rng.randrange(-2000, 2000), 0)
+        track = exact_fields(s, b, base)
+        true = exact_fields(s, b, plus(base, (0, 4, 4, 0, 0)))
+        accidental = exact_fields(s, b, plus(base, (0, 8, 8, 0, 0)))
+        its.append(track)
+        tpc += [true, accidental]
+        pairs += [(track, true, 32), (track, accidental, 128)]
+    check_chi2(case, pairs[:64])
+    rng.shuffle(its)
+    rng.shuffle(tpc)
+    case.segment(0xC0, its, tpc)
+
+    # an ordinary segment after the reset
+    its, tpc = realistic(case.tracks(), 60, 300, 0.7, its_clones=2, tpc_clones=2)
+    case.segment(0xC1, its, tpc)
+    results = case.finish()
+    if results[0].passes[0] < 2 or results[1].passes != (1, 1) or not results[1].matches:
+        raise RuntimeError("pass_reset case needs several passes, then one pass with matches")
+
+
 def main():
     started = time.time()
     for build in (case_basic, case_workload, case_limits, case_overflow, case_contention_free,
-                  case_commit, case_align, case_ring):
+                  case_commit, case_align, case_ring, case_full, case_shared, case_boundary,
+                  case_pass_reset):
         build()
     print(f"all cases written in {time.time() - started:.1f} s")
 

@@ -227,7 +227,8 @@ class Segments(unittest.TestCase):
         self.assertEqual([(m.its_index, m.tpc_index) for m in r.matches], [(0, 0), (1, 1), (2, 2)])
         self.assertEqual(r.beats[0].data, (r.matches[0].chi2 << 32) | 0)
         self.assertEqual(r.beats[1].data, (r.matches[1].chi2 << 32) | (1 << 16) | 1)
-        self.assertEqual(r.beats[-1], tm.Beat((1 << 62) | (3 << 42), True))
+        self.assertEqual(r.beats[-1], tm.Beat((1 << 62) | (3 << 42) | (1 << 4), True))
+        self.assertEqual(r.passes, (1, 1))
 
     def test_window_and_cut(self):
         its = [plain_fields(phi=-4096 + 256 * 5 + 10, qpt=0)]
@@ -238,7 +239,7 @@ class Segments(unittest.TestCase):
         r = results[0]
         self.assertEqual(r.scored, 2)
         self.assertEqual(r.candidates, [])
-        self.assertEqual(r.counters[:7], [1, 4, 0, 0, 0, 2, 0])
+        self.assertEqual(r.counters[:7], [1, 4, 0, 0, 0, 2, 1])
         self.assertEqual(tm.chi2(r.its_records[0], r.binning.banks[(5, 8)]), r.config.chi2_cut)
 
     def test_index_limits(self):
@@ -281,6 +282,53 @@ class Segments(unittest.TestCase):
         self.assertEqual([r.config.chi2_cut for r in results], [0x100, 0x40, 0x40])
         self.assertEqual([r.code for r in ring], [0x01, 0x83, 0x84, 0x82, 0x01, 0x02])
         self.assertEqual([r.data for r in ring[3:]], [0x40, 0x20, 0x20])
+
+    def test_no_candidate_dropped(self):
+        # Give 150 ITS tracks two TPC partners each, on the same z, all under the cut.
+        its = []
+        tpc = []
+        for k in range(150):
+            phi = -4096 + 256 * (k % 32) + 100
+            z = -3000 + 40 * (k // 32)
+            its.append(plain_fields(phi=phi, z=z))
+            tpc.append(plain_fields(phi=phi, z=z))
+            tpc.append(plain_fields(phi=phi, z=z + 1))
+        results, _ = self.run_block([its], [tpc])
+        r = results[0]
+        self.assertEqual(len(r.candidates), 300)
+        self.assertEqual(len(r.matches), 150)
+        self.assertEqual([(m.its_index, m.tpc_index) for m in r.matches],
+                         [(k, 2 * k) for k in range(150)])
+        self.assertEqual(r.passes, (2, 3))
+        self.assertEqual(r.beats[-1].data >> 4 & 0x3FFF, 2)
+        self.assertEqual(r.beats[-1].data >> 42 & 0x7FF, 150)
+        self.assertEqual(r.counters[5:7], [None, None])
+        self.assertEqual(r.counters[10], 150)
+
+
+class Passes(unittest.TestCase):
+    def test_single_pass(self):
+        for count in (0, 1, 128, 239):
+            for lanes in range(1, 7):
+                self.assertEqual(tm.pass_bounds(count, lanes), (1, 1))
+
+    def test_one_lane(self):
+        self.assertEqual(tm.pass_bounds(240, 1), (2, 2))
+        self.assertEqual(tm.pass_bounds(255, 1), (2, 2))
+        self.assertEqual(tm.pass_bounds(256, 1), (2, 3))
+        self.assertEqual(tm.pass_bounds(2048, 1), (2, 17))
+
+    def test_several_lanes(self):
+        self.assertEqual(tm.pass_bounds(300, 2), (1, 3))
+        self.assertEqual(tm.pass_bounds(478, 2), (1, 4))
+        self.assertEqual(tm.pass_bounds(479, 2), (2, 4))
+        self.assertEqual(tm.pass_bounds(1435, 6), (2, 12))
+
+    def test_saturation(self):
+        self.assertEqual(tm.pass_bounds(786432, 1), (2, 6145))
+        self.assertEqual(tm.pass_bounds(1 << 22, 1)[1], 16383)
+        word = tm.trailer_word(0, 0, 0, 0, 20000)
+        self.assertEqual(word >> 4 & 0x3FFF, 16383)
 
 
 if __name__ == "__main__":

@@ -9,11 +9,11 @@ PAGES = 32
 PAGE_RECORDS = 8
 MAX_ITS = 1024
 MAX_TPC = 8192
+LANES = 1
 LANE_CANDIDATES = 256
-
-# A segment is compared beat by beat only when no lane can fill its store,
-# whatever the lane count and the order in which lanes take the tracks.
-EXACT_CANDIDATES = LANE_CANDIDATES
+COMPACT_ENTRIES = 240
+KEPT_ENTRIES = 128
+MAX_PASSES = 16383
 
 # beat flags
 FLAG_NULL = 480
@@ -36,7 +36,7 @@ ID_VALUE = 0x4D540001
 
 COUNTER_NAMES = (
     "ITS_TRACKS", "TPC_TRACKS", "ITS_INDEX_DROPS", "TPC_INDEX_DROPS",
-    "TPC_SLICE_DROPS", "CANDIDATES_SCORED", "CANDIDATE_DROPS", "SCORING_CYCLES",
+    "TPC_SLICE_DROPS", "CANDIDATES_SCORED", "SCORING_PASSES", "SCORING_CYCLES",
     "LANE_BUSY_CYCLES", "LANE_CONTENTION_CYCLES", "MATCHES", "SEGMENTS_DONE",
     "SEGMENTS_DISCARDED",
 )
@@ -481,10 +481,26 @@ def match_word(candidate):
     return (candidate.chi2 << 32) | (candidate.tpc_index << 16) | candidate.its_index
 
 
-def trailer_word(segment, matches, its_drops, tpc_drops, candidate_drops, reset=False):
+def trailer_word(segment, matches, its_drops, tpc_drops, passes, reset=False):
     return ((1 << 62) | (int(reset) << 61) | ((segment & 0xFF) << 53)
             | (min(matches, 2047) << 42) | (min(its_drops, 1023) << 32)
-            | (min(tpc_drops, 16383) << 18) | (min(candidate_drops, 16383) << 4))
+            | (min(tpc_drops, 16383) << 18) | (min(passes, MAX_PASSES) << 4))
+
+
+# scoring passes
+
+def pass_bounds(candidates, lanes=LANES):
+    """Fewest and most scoring passes of a segment with this many pairs under the cut."""
+
+    # no store reaches the compaction level
+    if candidates < COMPACT_ENTRIES:
+        return 1, 1
+
+    # Some lane must reach the compaction level once the others cannot hold
+    # the rest, and every pass but the last arbitrates at least 128 pairs.
+    fewest = 2 if candidates >= lanes * (COMPACT_ENTRIES - 1) + 1 else 1
+    most = min(1 + candidates // KEPT_ENTRIES, MAX_PASSES)
+    return min(fewest, MAX_PASSES), most
 
 
 # stream alignment
@@ -576,7 +592,7 @@ class SegmentResult(NamedTuple):
     tpc_index_drops: int
     scored: int
     candidates: list
-    exact: bool
+    passes: tuple
     matches: list
     beats: list
     counters: list
@@ -681,24 +697,20 @@ class Matcher:
 
         # score and arbitrate
         candidates, scored = score(its_records, binning, config)
-        exact = len(candidates) <= EXACT_CANDIDATES
         matches = arbitrate(candidates)
         tpc_drops = tpc_index_drops + binning.slice_drops
 
-        # Lane overflow depends on timing, so a segment past the exact limit
-        # gives only its trailer, with the match and drop counts left at 0.
-        if exact:
-            beats = [Beat(match_word(m), False) for m in matches]
-            beats.append(Beat(trailer_word(segment.number, len(matches), its_index_drops, tpc_drops, 0), True))
-        else:
-            beats = [Beat(trailer_word(segment.number, 0, its_index_drops, tpc_drops, 0), True)]
-
+        # The pass count depends on the read order and on contention, so the
+        # trailer carries the fewest passes and the counters only a certain count.
+        fewest, most = pass_bounds(len(candidates))
+        beats = [Beat(match_word(m), False) for m in matches]
+        beats.append(Beat(trailer_word(segment.number, len(matches), its_index_drops, tpc_drops, fewest), True))
+        single = most == 1
         counters = [
             len(its_records), binning.records, its_index_drops, tpc_index_drops,
-            binning.slice_drops, scored, 0 if exact else None, None, None, None,
-            len(matches) if exact else None, position + 1, segment.discarded,
+            binning.slice_drops, scored if single else None, 1 if single else None, None, None,
+            None, len(matches), position + 1, segment.discarded,
         ]
         return SegmentResult(
             segment.number, config, its_records, binning, its_index_drops,
-            tpc_index_drops, scored, candidates, exact, matches if exact else None,
-            beats, counters)
+            tpc_index_drops, scored, candidates, (fewest, most), matches, beats, counters)

@@ -11,6 +11,8 @@ module mancos_tm_tb;
   localparam int MAX_RING     = 4096;
   localparam int MAX_SEGMENTS = 1024;
   localparam int IDLE_BASE    = 100000;
+  localparam int COMPACTION_CYCLES = 5000;
+  localparam int PASS_QUIET_CYCLES = 1200;
 
   localparam int STOP_NONE    = 0;
   localparam int STOP_BEATS   = 1;
@@ -167,7 +169,7 @@ module mancos_tm_tb;
 
   logic [67:0]  expected [MAX_EXPECTED];
   logic [63:0]  ring_operations [MAX_RING];
-  logic [31:0]  segment_info [MAX_SEGMENTS];
+  logic [63:0]  segment_info [MAX_SEGMENTS];
   logic [31:0]  segment_starts [MAX_SEGMENTS];
   logic [415:0] counter_lines [MAX_SEGMENTS];
   logic [31:0]  count_lines [5];
@@ -218,10 +220,6 @@ module mancos_tm_tb;
     if (entries > limit)
       fail($sformatf("case file %s/%s holds %0d entries, the testbench takes %0d", case_dir, name,
                      entries, limit));
-  endfunction
-
-  function automatic bit segment_exact(input int k);
-    return segment_info[k][8];
   endfunction
 
   function automatic logic [7:0] segment_number(input int k);
@@ -377,6 +375,23 @@ module mancos_tm_tb;
     segment_matches = 0;
   endfunction
 
+  // The fewest passes hold only for the lane count that the case was made for.
+  function automatic int fewest_passes(input int k);
+    if (int'(segment_info[k][15:8]) != lanes)
+      return 1;
+    return int'(segment_info[k][47:32]);
+  endfunction
+
+  function automatic int most_passes(input int k);
+    return int'(segment_info[k][63:48]);
+  endfunction
+
+  function automatic void check_passes(input int k, input longint passes, input string what);
+    if (passes < fewest_passes(k) || passes > most_passes(k))
+      fail($sformatf("segment %0d: %s gives %0d scoring passes, expected %0d to %0d", k, what, passes,
+                     fewest_passes(k), most_passes(k)));
+  endfunction
+
   function automatic void check_property_beat(input logic [64:0] beat);
     logic [63:0] data;
     logic [67:0] model_trailer;
@@ -443,15 +458,18 @@ module mancos_tm_tb;
                      trailers_done));
     if (!beat[64])
       case_match_beats++;
-    if (segment_exact(check_segment)) begin
-      if (beat !== expected[check_line][64:0])
-        fail($sformatf("segment %0d beat %0d (expected.hex line %0d): expected %h, got %h",
-                       check_segment, check_line - segment_first[check_segment], check_line,
-                       expected[check_line][64:0], beat));
-      check_line++;
-    end else begin
-      check_property_beat(beat);
-    end
+    check_property_beat(beat);
+
+    // Compare every bit but the pass count, which is checked against its bounds.
+    if (check_line > segment_trailer[check_segment] ||
+        {beat[64:18], beat[3:0]} !== {expected[check_line][64:18], expected[check_line][3:0]} ||
+        (!beat[64] && beat[17:4] !== expected[check_line][17:4]))
+      fail($sformatf("segment %0d beat %0d (expected.hex line %0d): expected %h, got %h",
+                     check_segment, check_line - segment_first[check_segment], check_line,
+                     expected[check_line][64:0], beat));
+    if (beat[64])
+      check_passes(check_segment, beat[17:4], "the trailer");
+    check_line++;
     beats_compared++;
     if (beat[64]) begin
       trailer_seen[check_segment] = beat[63:0];
@@ -648,6 +666,11 @@ module mancos_tm_tb;
       candidates = counter_lines[k][32 * CNT_CANDIDATES_SCORED +: 32];
       if (candidates != 32'hFFFF_FFFF && IDLE_BASE + 2 * candidates / lanes > idle_limit)
         idle_limit = IDLE_BASE + 2 * candidates / lanes;
+
+      // A pass can hold a compaction for every 112 candidates after the first 240.
+      if (most_passes(k) > 1 &&
+          IDLE_BASE + COMPACTION_CYCLES * (longint'(segment_info[k][31:16]) / 112 + 2) > idle_limit)
+        idle_limit = IDLE_BASE + COMPACTION_CYCLES * (longint'(segment_info[k][31:16]) / 112 + 2);
     end
     $display("%t: out of reset, LANES %0d, idle limit %0d clk cycles", $realtime, lanes, idle_limit);
   endtask
@@ -978,9 +1001,10 @@ module mancos_tm_tb;
                                     longint'(value[CNT_TPC_SLICE_DROPS]), 16383))
       fail($sformatf("segment %0d: trailer TPC drops %0d, TPC_INDEX_DROPS %0d + TPC_SLICE_DROPS %0d",
                      k, trailer[31:18], value[CNT_TPC_INDEX_DROPS], value[CNT_TPC_SLICE_DROPS]));
-    if (trailer[17:4] !== saturate(value[CNT_CANDIDATE_DROPS], 16383))
-      fail($sformatf("segment %0d: trailer candidate drops %0d, CANDIDATE_DROPS %0d", k,
-                     trailer[17:4], value[CNT_CANDIDATE_DROPS]));
+    if (trailer[17:4] !== saturate(value[CNT_SCORING_PASSES], 16383))
+      fail($sformatf("segment %0d: trailer scoring passes %0d, SCORING_PASSES %0d", k,
+                     trailer[17:4], value[CNT_SCORING_PASSES]));
+    check_passes(k, value[CNT_SCORING_PASSES], "SCORING_PASSES");
     if (trailer[52:42] !== value[CNT_MATCHES][10:0] || value[CNT_MATCHES][31:11] != 0)
       fail($sformatf("segment %0d: trailer match count %0d, MATCHES %0d", k, trailer[52:42],
                      value[CNT_MATCHES]));
@@ -997,9 +1021,10 @@ module mancos_tm_tb;
     end
     candidates_total += value[CNT_CANDIDATES_SCORED];
     scoring_cycles_total += value[CNT_SCORING_CYCLES];
-    $display("%t: segment %0d counters: candidates %0d, scoring cycles %0d, lane busy %0d, contention %0d, matches %0d",
-             $realtime, k, value[CNT_CANDIDATES_SCORED], value[CNT_SCORING_CYCLES],
-             value[CNT_LANE_BUSY], value[CNT_LANE_CONTENTION], value[CNT_MATCHES]);
+    $display("%t: segment %0d counters: candidates %0d, passes %0d, scoring cycles %0d, lane busy %0d, contention %0d, matches %0d",
+             $realtime, k, value[CNT_CANDIDATES_SCORED], value[CNT_SCORING_PASSES],
+             value[CNT_SCORING_CYCLES], value[CNT_LANE_BUSY], value[CNT_LANE_CONTENTION],
+             value[CNT_MATCHES]);
   endtask
 
   // STATUS, counters and staging registers as a reset leaves them
@@ -1563,26 +1588,85 @@ module mancos_tm_tb;
     run_case();
   endtask
 
-  // Main
-  initial begin
-    int time_limit_us;
-    period_ns = clock_period();
-    ring_period_ns = 4.0;
-    core_reset_ns = (64 * period_ns > 8 * ring_period_ns) ? 64 * period_ns : 8 * ring_period_ns;
-    ring_reset_ns = (16 * period_ns > 8 * ring_period_ns) ? 16 * period_ns : 8 * ring_period_ns;
-    both_reset_ns = (core_reset_ns > ring_reset_ns) ? core_reset_ns : ring_reset_ns;
+  // rst_n in a later scoring pass of segment 0, then segment 1 from its first beat
+  task automatic test_pass_reset();
+    int cycles;
+    int quiet;
+    int sent;
+    initial_reset();
+    begin_case();
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "basic";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = int'($urandom % 1000) + 1;
-    random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
-    void'(next_random());
-    its_source.seed(seed * 7 + 1);
-    tpc_source.seed(seed * 13 + 5);
+    // Wait for the matches of the first pass, then for a quiet match stream
+    cycles = 0;
+    while (case_match_beats == 0) begin
+      @(posedge clk);
+      if (++cycles > idle_limit)
+        fail("pass_reset: no match of the first pass");
+    end
+    quiet = 0;
+    while (quiet < PASS_QUIET_CYCLES) begin
+      @(posedge clk);
+      quiet = (match_tvalid === 1'b1) ? 0 : quiet + 1;
+      if (trailers_done > 0)
+        fail("pass_reset: segment 0 ended with no later pass to reset in");
+    end
+    sent = case_match_beats;
+    if (sent < 128)
+      fail($sformatf("pass_reset: %0d matches before the match stream went quiet, a pass arbitrates at least 128",
+                     sent));
+    wait_clk(random_range(0, 1000));
+    if (trailers_done > 0 || case_match_beats != sent)
+      fail("pass_reset: segment 0 went on sending before rst_n");
+    $display("%t: rst_n in a later pass of segment %0d, after %0d of its %0d matches", $realtime,
+             segment_number(0), sent, segment_trailer[0] - segment_first[0]);
+    core_reset(1'b0, 1'b0);
+    wait_reset_trailer();
+    ring.wait_edges(10);
 
+    // Send segment 1 and expect it matched exactly
+    check_segment = 1;
+    check_line = segment_first[1];
+    trailers_done = 1;
+    case_match_beats = 0;
+    clear_used();
+    next_gate = segment_count;
+    its_source.limit = its_source.count;
+    tpc_source.limit = tpc_source.count;
+    its_source.restart(start_beat(1'b0, 1));
+    tpc_source.restart(start_beat(1'b1, 1));
+    its_source.running = 1'b1;
+    tpc_source.running = 1'b1;
+    case_active = 1'b1;
+    cycles = 0;
+    while (trailers_done < segment_count) begin
+      @(posedge clk);
+      if (++cycles > idle_limit)
+        fail("pass_reset: segment 1 not finished after the reset");
+    end
+    check_counters(1, 1'b0);
+  endtask
+
+  // Checks at the end of every test
+  task automatic end_of_test();
+    wait_clk(300);
+    ring.expect_no_frame("at the end of the test");
+    if (trailers_done != segment_count)
+      fail($sformatf("%0d of %0d segments received", trailers_done, segment_count));
+    if (its_tvalid || tpc_tvalid)
+      fail("stream sources still hold beats at the end of the test");
+    $display("%t: test %s passed, %0d match beats checked, %0d reset trailers", $realtime, test_name,
+             beats_compared, reset_trailers);
+  endtask
+
+  // Settings of one test
+  int time_limit_us;
+
+  task automatic set_up_test();
+    beats_compared = 0;
+    reset_trailers = 0;
     case (test_name)
-      "workload", "limits", "overflow", "contention_free", "commit", "align", "ring":
+      "workload", "limits", "overflow", "contention_free", "commit", "align", "ring", "full", "shared",
+      "boundary", "pass_reset":
         case_name = test_name;
       default:
         case_name = "basic";
@@ -1617,29 +1701,13 @@ module mancos_tm_tb;
       default: ;
     endcase
     void'($value$plusargs("max_us=%d", time_limit_us));
+  endtask
 
-    $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns, rst_n %0.3f ns, ring_rst_n %0.3f ns",
-             test_name, seed, period_ns, ring_period_ns, core_reset_ns, ring_reset_ns);
-    load_case();
-    for (int k = 0; k < segment_count; k++)
-      gated[k] = k > 0 && (hold_for_counters || has_operations(k));
-    for (int k = 0; k < segment_count; k++)
-      if (has_early_operations(k) && !gated[k])
-        fail("early ring operations need the streams held");
-    clear_configuration();
-
-    fork
-      begin
-        #(time_limit_us * 1000.0);
-        fail($sformatf("watchdog: test %s still running after %0d us", test_name, time_limit_us));
-      end
-    join_none
-
+  task automatic run_test();
     case (test_name)
-      "basic", "overflow", "contention_free": test_basic();
+      "basic", "overflow", "contention_free", "commit", "full", "shared", "boundary": test_basic();
       "limits":          test_limits();
       "workload":        test_workload();
-      "commit":          test_basic();
       "align":           test_align();
       "ring":            test_ring();
       "core_reset":      test_core_reset();
@@ -1648,20 +1716,74 @@ module mancos_tm_tb;
         test_ring_reset();
       end
       "both_resets":     test_both_resets();
+      "pass_reset":      test_pass_reset();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
 
-    wait_clk(300);
-    ring.expect_no_frame("at the end of the test");
-    if (trailers_done != segment_count)
-      fail($sformatf("%0d of %0d segments received", trailers_done, segment_count));
-    if (its_tvalid || tpc_tvalid)
-      fail("stream sources still hold beats at the end of the test");
-    if (!failed) begin
-      $display("%t: test %s passed, %0d match beats checked, %0d reset trailers", $realtime, test_name,
-               beats_compared, reset_trailers);
-      $display("BENCH PASS");
+  // Stop a test that runs past its own limit
+  real deadline_ns = 0.0;
+
+  initial begin
+    forever begin
+      #1000.0;
+      if (deadline_ns > 0.0 && $realtime > deadline_ns)
+        fail($sformatf("watchdog: test %s still running after %0d us", test_name, time_limit_us));
     end
+  end
+
+  // Main
+  initial begin
+    string list;
+    string tests [$];
+    int from;
+    period_ns = clock_period();
+    ring_period_ns = 4.0;
+    core_reset_ns = (64 * period_ns > 8 * ring_period_ns) ? 64 * period_ns : 8 * ring_period_ns;
+    ring_reset_ns = (16 * period_ns > 8 * ring_period_ns) ? 16 * period_ns : 8 * ring_period_ns;
+    both_reset_ns = (core_reset_ns > ring_reset_ns) ? core_reset_ns : ring_reset_ns;
+
+    if (!$value$plusargs("test=%s", list))
+      list = "basic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = int'($urandom % 1000) + 1;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
+    void'(next_random());
+    its_source.seed(seed * 7 + 1);
+    tpc_source.seed(seed * 13 + 5);
+
+    // split the test list at commas
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    foreach (tests[t]) begin
+      test_name = tests[t];
+
+      // Each test begins from both resets, as at power-up
+      if (t > 0)
+        set_both_resets(1'b0);
+      set_up_test();
+      $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns, rst_n %0.3f ns, ring_rst_n %0.3f ns",
+               test_name, seed, period_ns, ring_period_ns, core_reset_ns, ring_reset_ns);
+      load_case();
+      for (int k = 0; k < segment_count; k++)
+        gated[k] = k > 0 && (hold_for_counters || has_operations(k));
+      for (int k = 0; k < segment_count; k++)
+        if (has_early_operations(k) && !gated[k])
+          fail("early ring operations need the streams held");
+      clear_configuration();
+      deadline_ns = $realtime + time_limit_us * 1000.0;
+      run_test();
+      end_of_test();
+    end
+
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 
