@@ -114,6 +114,7 @@ module mancos_tm
   logic tpc_slice_drop;
   logic arb_busy;
   logic scoring_done;
+  logic ingest_resume;
   logic ingest_open;
   logic ingest_parity;
   logic seg_close;
@@ -156,7 +157,7 @@ module mancos_tm
     .tpc_written(tpc_written),
     .tpc_slice_drop(tpc_slice_drop),
     .arb_busy(arb_busy),
-    .scoring_done(scoring_done),
+    .scoring_done(ingest_resume),
     .cfg_pending(cfg_pending),
     .cfg_apply(cfg_apply),
     .ingest_open(ingest_open),
@@ -305,9 +306,18 @@ module mancos_tm
   logic [LANES-1:0] lane_busy;
   logic [LANES-1:0] lane_stall;
   logic [LANES-1:0] lane_scored;
-  logic [LANES-1:0] cand_drop;
+  logic [LANES-1:0] lane_compacted;
+  logic [LANES-1:0][38:0] lane_limit;
+  logic its_used;
+  logic pass_arbitrated;
+  logic pass_begin;
+  logic floor_valid;
+  logic [38:0] floor;
+  logic [38:0] bound;
+  logic pass_done;
+  logic segment_released;
   logic [31:0] candidates_scored;
-  logic [31:0] candidate_drops;
+  logic [31:0] scoring_passes;
   logic [31:0] scoring_cycles;
   logic [31:0] lane_busy_cycles;
   logic [31:0] lane_contention_cycles;
@@ -357,10 +367,18 @@ module mancos_tm
     .lane_busy(lane_busy),
     .lane_stall(lane_stall),
     .lane_scored(lane_scored),
-    .cand_drop(cand_drop),
+    .lane_compacted(lane_compacted),
+    .lane_limit(lane_limit),
+    .its_used(its_used),
+    .pass_arbitrated(pass_arbitrated),
+    .pass_begin(pass_begin),
+    .floor_valid(floor_valid),
+    .floor(floor),
+    .bound(bound),
+    .pass_done(pass_done),
     .scoring_done(scoring_done),
     .candidates_scored(candidates_scored),
-    .candidate_drops(candidate_drops),
+    .scoring_passes(scoring_passes),
     .scoring_cycles(scoring_cycles),
     .lane_busy_cycles(lane_busy_cycles),
     .lane_contention_cycles(lane_contention_cycles)
@@ -407,6 +425,10 @@ module mancos_tm
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic cand_valid;
     logic [63:0] cand_data;
+    logic hold;
+    logic drained;
+    logic scorer_idle;
+    logic sorter_idle;
 
     tm_lane #(.LANE(lane)) u_lane (
       .clk(clk),
@@ -437,12 +459,14 @@ module mancos_tm
       .req_slice(req_slice[lane]),
       .req_addr(req_addr[lane]),
       .grant(grant[lane]),
+      .hold(hold),
       .rd_valid(rsp_valid[lane]),
       .rd_bank(rsp_bank[lane]),
       .rd_data(rsp_data[lane]),
       .cand_valid(cand_valid),
       .cand_data(cand_data),
-      .idle(lane_idle[lane]),
+      .idle(scorer_idle),
+      .drained(drained),
       .busy_cycle(lane_busy[lane]),
       .stall_cycle(lane_stall[lane]),
       .scored(lane_scored[lane])
@@ -452,17 +476,29 @@ module mancos_tm
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
-      .clear(seg_close),
+      .pass_begin(pass_begin),
+      .floor_valid(floor_valid),
+      .floor(floor),
+      .bound(bound),
       .cand_valid(cand_valid),
       .cand_data(cand_data),
-      .cand_drop(cand_drop[lane]),
+      .lane_drained(drained),
+      .hold(hold),
+      .idle(sorter_idle),
+      .compacted(lane_compacted[lane]),
+      .limit(lane_limit[lane]),
       .arb_start(sort_start),
       .head_valid(head_valid[lane]),
       .head_data(head_data[lane]),
       .head_pop(head_pop[lane]),
       .done(sort_done[lane])
     );
+
+    assign lane_idle[lane] = scorer_idle & sorter_idle;
   end
+
+  // Open the next ingest when a one-pass segment is scored, or when a segment of several passes is arbitrated
+  assign ingest_resume = (scoring_done & ~floor_valid) | segment_released;
 
   // Arbiter and match stream
   logic [31:0] matches_sent;
@@ -473,13 +509,19 @@ module mancos_tm
     .rst(rst),
     .rst_port(rst_port),
     .scan_en(scan_en),
+    .pass_done(pass_done),
     .scoring_done(scoring_done),
     .scoring_copy(scoring_copy),
     .seg_number(seg_number),
     .its_index_drops(its_index_drops),
     .tpc_index_drops(tpc_index_drops),
     .tpc_slice_drops(tpc_slice_drops),
-    .candidate_drops(candidate_drops),
+    .scoring_passes(scoring_passes),
+    .pass_arbitrated(pass_arbitrated),
+    .segment_released(segment_released),
+    .its_check_valid(its_rd_req),
+    .its_check_index(its_rd_index),
+    .its_check_used(its_used),
     .sort_start(sort_start),
     .head_valid(head_valid),
     .head_data(head_data),
@@ -524,7 +566,7 @@ module mancos_tm
     .tpc_index_drops(tpc_index_drops),
     .tpc_slice_drops(tpc_slice_drops),
     .candidates_scored(candidates_scored),
-    .candidate_drops(candidate_drops),
+    .scoring_passes(scoring_passes),
     .scoring_cycles(scoring_cycles),
     .lane_busy_cycles(lane_busy_cycles),
     .lane_contention_cycles(lane_contention_cycles),

@@ -8,13 +8,21 @@ module tm_arbiter #(
   input  logic rst_port,
   input  logic scan_en,
 
+  input  logic pass_done,
   input  logic scoring_done,
   input  logic scoring_copy,
   input  logic [7:0] seg_number,
   input  logic [31:0] its_index_drops,
   input  logic [31:0] tpc_index_drops,
   input  logic [31:0] tpc_slice_drops,
-  input  logic [31:0] candidate_drops,
+  input  logic [31:0] scoring_passes,
+
+  output logic pass_arbitrated,
+  output logic segment_released,
+
+  input  logic its_check_valid,
+  input  logic [9:0] its_check_index,
+  output logic its_check_used,
 
   output logic sort_start,
   input  logic [LANES-1:0] head_valid,
@@ -48,6 +56,7 @@ module tm_arbiter #(
     RESET_WAIT,
     IDLE,
     CLEAR,
+    SETTLE,
     PICK,
     USED_READ,
     USED_WAIT,
@@ -62,6 +71,11 @@ module tm_arbiter #(
 
   logic [7:0] clear_addr;
   logic clear_last;
+  logic settle_last;
+  logic arb_begin;
+  logic first_arbitration;
+  logic several;
+  logic last_arbitration;
 
   wire [LANES-1:0][LANES-1:0] order;
   logic [LANES-1:0] present;
@@ -97,7 +111,7 @@ module tm_arbiter #(
   logic [9:0] trailer_its_drops;
   logic [13:0] trailer_tpc_drops;
   logic [13:0] trailer_tpc_slice;
-  logic [13:0] trailer_candidate_drops;
+  logic [13:0] trailer_passes;
   logic trailer_gclk;
   logic tpc_drops_gclk;
   logic [14:0] tpc_drop_sum;
@@ -109,6 +123,8 @@ module tm_arbiter #(
 
   // Sequence the arbitration
   assign clear_last = clear_addr == 8'hFF;
+  assign settle_last = clear_addr == 8'd3;
+  assign arb_begin = (state == IDLE) & (pass_done | scoring_done);
   assign pick_now = (state == PICK) & heads_ready & ~heads_finished;
   assign accept = (state == DECIDE) & ~its_used_bit & ~tpc_used_bit & out_space;
   assign discard = (state == DECIDE) & (its_used_bit | tpc_used_bit);
@@ -119,8 +135,15 @@ module tm_arbiter #(
       state <= RESET_HOLD;
       arb_busy <= 1'b1;
       sort_start <= 1'b0;
+      first_arbitration <= 1'b1;
+      several <= 1'b0;
+      last_arbitration <= 1'b0;
+      pass_arbitrated <= 1'b0;
+      segment_released <= 1'b0;
     end else begin
       sort_start <= 1'b0;
+      pass_arbitrated <= 1'b0;
+      segment_released <= 1'b0;
       case (state)
         RESET_HOLD: begin
           state <= RESET_TRAILER;
@@ -137,10 +160,13 @@ module tm_arbiter #(
           end
         end
         IDLE: begin
-          if (scoring_done) begin
-            state <= CLEAR;
+          if (arb_begin) begin
+            state <= first_arbitration ? CLEAR : SETTLE;
             arb_busy <= 1'b1;
             sort_start <= 1'b1;
+            first_arbitration <= 1'b0;
+            several <= several | pass_done;
+            last_arbitration <= scoring_done;
           end
         end
         CLEAR: begin
@@ -148,8 +174,16 @@ module tm_arbiter #(
             state <= PICK;
           end
         end
+        SETTLE: begin
+          if (settle_last) begin
+            state <= PICK;
+          end
+        end
         PICK: begin
-          if (heads_ready & heads_finished) begin
+          if (heads_ready & heads_finished & ~last_arbitration) begin
+            state <= IDLE;
+            pass_arbitrated <= 1'b1;
+          end else if (heads_ready & heads_finished) begin
             state <= TRAILER_FIELDS;
           end else if (heads_ready) begin
             state <= USED_READ;
@@ -181,6 +215,9 @@ module tm_arbiter #(
           if (out_empty) begin
             state <= IDLE;
             arb_busy <= 1'b0;
+            first_arbitration <= 1'b1;
+            several <= 1'b0;
+            segment_released <= several;
           end
         end
         default: begin
@@ -190,9 +227,9 @@ module tm_arbiter #(
     end
   end
 
-  // Step through the directory words during the clear
+  // Step through the directory words during the clear, and wait for the sorters to restart
   always_ff @(posedge clk) begin
-    if (state == CLEAR) begin
+    if ((state == CLEAR) | (state == SETTLE)) begin
       clear_addr <= clear_addr + 8'd1;
     end else begin
       clear_addr <= 8'd0;
@@ -249,9 +286,7 @@ module tm_arbiter #(
   );
 
   always_ff @(posedge pair_gclk) begin
-    if (pick_now) begin
-      pair <= winner_entry;
-    end
+    pair <= winner_entry;
   end
 
   assign pair_its = pair[35:26];
@@ -267,9 +302,7 @@ module tm_arbiter #(
   );
 
   always_ff @(posedge used_word_gclk) begin
-    if (state == USED_WAIT) begin
-      used_word <= used_rdata;
-    end
+    used_word <= used_rdata;
   end
 
   always_ff @(posedge clk) begin
@@ -301,10 +334,11 @@ module tm_arbiter #(
     end
   end
 
-  assign used_copy = scoring_copy;
+  // The segment's own copy is free once its only pass ends; a later pass still reads it
+  assign used_copy = several ? ~scoring_copy : scoring_copy;
 
-  // ITS used flags, cleared when arbitration starts
-  assign its_clear = (state == IDLE) & scoring_done;
+  // ITS used flags, cleared when the first arbitration of a segment starts and kept over its passes
+  assign its_clear = arb_begin & first_arbitration;
 
   for (genvar g = 0; g < 32; g++) begin : g_its_used
     logic group_set;
@@ -323,12 +357,33 @@ module tm_arbiter #(
     always_ff @(posedge group_gclk) begin
       if (its_clear) begin
         flags <= '0;
-      end else if (group_set) begin
+      end else begin
         flags[pair_its[4:0]] <= 1'b1;
       end
     end
 
     assign its_used[32*g +: 32] = flags;
+  end
+
+  // Look up the used flag of one ITS track in two registered steps, a group word and then its bit
+  logic [31:0] check_group;
+  logic [4:0] check_bit;
+  logic check_gclk;
+
+  tm_clock_gate u_cg_check (
+    .clk(clk),
+    .enable(its_check_valid),
+    .scan_en(scan_en),
+    .gclk(check_gclk)
+  );
+
+  always_ff @(posedge check_gclk) begin
+    check_group <= its_used[32*its_check_index[9:5] +: 32];
+    check_bit <= its_check_index[4:0];
+  end
+
+  always_ff @(posedge clk) begin
+    its_check_used <= check_group[check_bit];
   end
 
   // Count matches of the segment
@@ -342,7 +397,7 @@ module tm_arbiter #(
   always_ff @(posedge match_count_gclk) begin
     if (its_clear) begin
       match_count <= '0;
-    end else if (accept) begin
+    end else begin
       match_count <= match_count + 11'd1;
     end
   end
@@ -357,12 +412,10 @@ module tm_arbiter #(
   );
 
   always_ff @(posedge trailer_gclk) begin
-    if (state == TRAILER_FIELDS) begin
-      trailer_segment <= seg_number;
-      trailer_its_drops <= (|its_index_drops[31:10]) ? 10'h3FF : its_index_drops[9:0];
-      trailer_tpc_slice <= (|tpc_slice_drops[31:14]) ? 14'h3FFF : tpc_slice_drops[13:0];
-      trailer_candidate_drops <= (|candidate_drops[31:14]) ? 14'h3FFF : candidate_drops[13:0];
-    end
+    trailer_segment <= seg_number;
+    trailer_its_drops <= (|its_index_drops[31:10]) ? 10'h3FF : its_index_drops[9:0];
+    trailer_tpc_slice <= (|tpc_slice_drops[31:14]) ? 14'h3FFF : tpc_slice_drops[13:0];
+    trailer_passes <= (|scoring_passes[31:14]) ? 14'h3FFF : scoring_passes[13:0];
   end
 
   assign tpc_drop_sum = {1'b0, trailer_tpc_drops} + {1'b0, trailer_tpc_slice};
@@ -377,7 +430,7 @@ module tm_arbiter #(
   always_ff @(posedge tpc_drops_gclk) begin
     if (state == TRAILER_FIELDS) begin
       trailer_tpc_drops <= (|tpc_index_drops[31:14]) ? 14'h3FFF : tpc_index_drops[13:0];
-    end else if (state == TRAILER_SUM) begin
+    end else begin
       trailer_tpc_drops <= tpc_drop_sum[14] ? 14'h3FFF : tpc_drop_sum[13:0];
     end
   end
@@ -398,7 +451,7 @@ module tm_arbiter #(
       push_data[52:42] = match_count;
       push_data[41:32] = trailer_its_drops;
       push_data[31:18] = trailer_tpc_drops;
-      push_data[17:4] = trailer_candidate_drops;
+      push_data[17:4] = trailer_passes;
     end else begin
       push = accept;
       push_data[47:32] = pair[51:36];
@@ -432,7 +485,7 @@ module tm_arbiter #(
   always_ff @(posedge matches_gclk) begin
     if (rst) begin
       matches_last <= '0;
-    end else if (segment_end) begin
+    end else begin
       matches_last <= match_count;
     end
   end
@@ -447,7 +500,7 @@ module tm_arbiter #(
   always_ff @(posedge segments_gclk) begin
     if (rst) begin
       segments_done <= '0;
-    end else if (segment_end & ~&segments_done) begin
+    end else if (~&segments_done) begin
       segments_done <= segments_done + 32'd1;
     end
   end

@@ -20,7 +20,7 @@ module tm_cfg
   input  logic [31:0] tpc_index_drops,
   input  logic [31:0] tpc_slice_drops,
   input  logic [31:0] candidates_scored,
-  input  logic [31:0] candidate_drops,
+  input  logic [31:0] scoring_passes,
   input  logic [31:0] scoring_cycles,
   input  logic [31:0] lane_busy_cycles,
   input  logic [31:0] lane_contention_cycles,
@@ -394,7 +394,7 @@ module tm_cfg
       4'h3: counter_value = tpc_index_drops;
       4'h4: counter_value = tpc_slice_drops;
       4'h5: counter_value = candidates_scored;
-      4'h6: counter_value = candidate_drops;
+      4'h6: counter_value = scoring_passes;
       4'h7: counter_value = scoring_cycles;
       4'h8: counter_value = lane_busy_cycles;
       4'h9: counter_value = lane_contention_cycles;

@@ -55,11 +55,20 @@ module tm_dispatch #(
   input  logic [LANES-1:0]        lane_busy,
   input  logic [LANES-1:0]        lane_stall,
   input  logic [LANES-1:0]        lane_scored,
-  input  logic [LANES-1:0]        cand_drop,
+  input  logic [LANES-1:0]        lane_compacted,
+  input  logic [LANES-1:0][38:0]  lane_limit,
+
+  input  logic                    its_used,
+  input  logic                    pass_arbitrated,
+  output logic                    pass_begin,
+  output logic                    floor_valid,
+  output logic [38:0]             floor,
+  output logic [38:0]             bound,
+  output logic                    pass_done,
 
   output logic                    scoring_done,
   output logic [31:0]             candidates_scored,
-  output logic [31:0]             candidate_drops,
+  output logic [31:0]             scoring_passes,
   output logic [31:0]             scoring_cycles,
   output logic [31:0]             lane_busy_cycles,
   output logic [31:0]             lane_contention_cycles
@@ -80,6 +89,7 @@ module tm_dispatch #(
   logic its_issue;
   logic its_waiting;
   logic hold_valid;
+  logic hold_skip;
   logic [2:0] hold_bin;
   logic [9:0] hold_index;
   logic [109:0] hold_fields;
@@ -100,9 +110,10 @@ module tm_dispatch #(
       its_rd_req <= 1'b0;
       its_waiting <= 1'b0;
       hold_valid <= 1'b0;
+      hold_skip <= 1'b0;
     end else begin
       its_rd_req <= 1'b0;
-      if (seg_close) begin
+      if (pass_begin) begin
         walk <= '0;
       end else if (active && !walk_done) begin
         if (!walk_taken) begin
@@ -116,6 +127,7 @@ module tm_dispatch #(
       if (its_rd_valid) begin
         its_waiting <= 1'b0;
         hold_valid <= 1'b1;
+        hold_skip <= its_used & floor_valid;
       end else if (hold_take) begin
         hold_valid <= 1'b0;
       end
@@ -126,14 +138,12 @@ module tm_dispatch #(
     its_rd_index <= reversed;
   end
 
-  tm_clock_gate u_gate_hold (.clk(clk), .enable(its_rd_valid | rst), .scan_en(scan_en), .gclk(hold_clk));
+  tm_clock_gate u_gate_hold (.clk(clk), .enable(its_rd_valid), .scan_en(scan_en), .gclk(hold_clk));
 
   always_ff @(posedge hold_clk) begin
-    if (its_rd_valid) begin
-      hold_fields <= its_rd_data[109:0];
-      hold_index <= its_rd_data[REC_INDEX +: 10];
-      hold_bin <= its_rd_data[REC_BIN +: 3];
-    end
+    hold_fields <= its_rd_data[109:0];
+    hold_index <= its_rd_data[REC_INDEX +: 10];
+    hold_bin <= its_rd_data[REC_BIN +: 3];
   end
 
   // Form the window of the held track
@@ -182,8 +192,9 @@ module tm_dispatch #(
   logic [31:0] slice_mask;
   logic range_clk;
 
-  assign track_start = hold_valid & (build_state == BUILD_FREE);
-  assign hold_take = track_start;
+  // From the second pass, drop a track already matched; its used flag arrived with the record
+  assign track_start = hold_valid & ~hold_skip & (build_state == BUILD_FREE);
+  assign hold_take = track_start | (hold_valid & hold_skip);
   assign read_last_bin = read_bin == read_bin_high;
   assign read_last_slice = read_slice == read_slice_high;
   assign read_issue = (build_state == BUILD_READING) & (reads_out != 3'd4 || dir_rd_valid);
@@ -212,14 +223,12 @@ module tm_dispatch #(
     end
   end
 
-  tm_clock_gate u_gate_range (.clk(clk), .enable(track_start | rst), .scan_en(scan_en), .gclk(range_clk));
+  tm_clock_gate u_gate_range (.clk(clk), .enable(track_start), .scan_en(scan_en), .gclk(range_clk));
 
   always_ff @(posedge range_clk) begin
-    if (track_start) begin
-      read_slice_high <= slice_high;
-      read_bin_low <= bin_low;
-      read_bin_high <= bin_high;
-    end
+    read_slice_high <= slice_high;
+    read_bin_low <= bin_low;
+    read_bin_high <= bin_high;
   end
 
   always_ff @(posedge clk) begin
@@ -254,12 +263,10 @@ module tm_dispatch #(
   assign merged_mask = (tag_head[2] ? 32'd0 : slice_mask) | dir_rd_data;
   assign finish_load = dir_rd_valid & tag_head[1];
 
-  tm_clock_gate u_gate_mask (.clk(clk), .enable(dir_rd_valid | rst), .scan_en(scan_en), .gclk(mask_clk));
+  tm_clock_gate u_gate_mask (.clk(clk), .enable(dir_rd_valid), .scan_en(scan_en), .gclk(mask_clk));
 
   always_ff @(posedge mask_clk) begin
-    if (dir_rd_valid) begin
-      slice_mask <= merged_mask;
-    end
+    slice_mask <= merged_mask;
   end
 
   always_ff @(posedge clk) begin
@@ -270,14 +277,12 @@ module tm_dispatch #(
     end
   end
 
-  tm_clock_gate u_gate_finish (.clk(clk), .enable(finish_load | rst), .scan_en(scan_en), .gclk(finish_clk));
+  tm_clock_gate u_gate_finish (.clk(clk), .enable(finish_load), .scan_en(scan_en), .gclk(finish_clk));
 
   always_ff @(posedge finish_clk) begin
-    if (finish_load) begin
-      finish_position <= tag_head[4:3];
-      finish_mask <= merged_mask;
-      finish_last <= tag_head[0];
-    end
+    finish_position <= tag_head[4:3];
+    finish_mask <= merged_mask;
+    finish_last <= tag_head[0];
   end
 
   // Take the slice's next free page and open pages
@@ -293,19 +298,17 @@ module tm_dispatch #(
 
   assign dsp_slice = 5'(track_slice + 5'(finish_position) - 5'd1);
 
-  tm_clock_gate u_gate_sample (.clk(clk), .enable(finish_valid | rst), .scan_en(scan_en), .gclk(sample_clk));
+  tm_clock_gate u_gate_sample (.clk(clk), .enable(finish_valid), .scan_en(scan_en), .gclk(sample_clk));
 
   always_ff @(posedge sample_clk) begin
-    if (finish_valid) begin
-      sample_position <= finish_position;
-      sample_mask <= finish_mask;
-      sample_last <= finish_last;
-      sample_next_free <= dsp_next_free;
-      sample_page <= dsp_open_page;
-      for (int b = 0; b < 8; b++) begin
-        sample_partial[b] <= dsp_open_valid[b] & ~dsp_open_fill[b][3];
-        sample_fill[b] <= dsp_open_fill[b][2:0];
-      end
+    sample_position <= finish_position;
+    sample_mask <= finish_mask;
+    sample_last <= finish_last;
+    sample_next_free <= dsp_next_free;
+    sample_page <= dsp_open_page;
+    for (int b = 0; b < 8; b++) begin
+      sample_partial[b] <= dsp_open_valid[b] & ~dsp_open_fill[b][3];
+      sample_fill[b] <= dsp_open_fill[b][2:0];
     end
   end
 
@@ -320,20 +323,18 @@ module tm_dispatch #(
   logic [7:0][2:0] first_fill;
   logic first_clk;
 
-  tm_clock_gate u_gate_first (.clk(clk), .enable(sample_valid | rst), .scan_en(scan_en), .gclk(first_clk));
+  tm_clock_gate u_gate_first (.clk(clk), .enable(sample_valid), .scan_en(scan_en), .gclk(first_clk));
 
   always_ff @(posedge first_clk) begin
-    if (sample_valid) begin
-      logic [31:0] pages;
-      pages = sample_mask & ~(32'hFFFF_FFFF << sample_next_free);
-      first_lowest <= pages & (~pages + 32'd1);
-      first_rest <= pages & (pages - 32'd1);
-      first_position <= sample_position;
-      first_last <= sample_last;
-      first_partial <= sample_partial;
-      first_page <= sample_page;
-      first_fill <= sample_fill;
-    end
+    logic [31:0] pages;
+    pages = sample_mask & ~(32'hFFFF_FFFF << sample_next_free);
+    first_lowest <= pages & (~pages + 32'd1);
+    first_rest <= pages & (pages - 32'd1);
+    first_position <= sample_position;
+    first_last <= sample_last;
+    first_partial <= sample_partial;
+    first_page <= sample_page;
+    first_fill <= sample_fill;
   end
 
   // Find the second page
@@ -348,19 +349,17 @@ module tm_dispatch #(
   logic [7:0][2:0] second_fill;
   logic second_clk;
 
-  tm_clock_gate u_gate_second (.clk(clk), .enable(first_valid | rst), .scan_en(scan_en), .gclk(second_clk));
+  tm_clock_gate u_gate_second (.clk(clk), .enable(first_valid), .scan_en(scan_en), .gclk(second_clk));
 
   always_ff @(posedge second_clk) begin
-    if (first_valid) begin
-      second_first <= first_lowest;
-      second_lowest <= first_rest & (~first_rest + 32'd1);
-      second_rest <= first_rest & (first_rest - 32'd1);
-      second_position <= first_position;
-      second_last <= first_last;
-      second_partial <= first_partial;
-      second_page <= first_page;
-      second_fill <= first_fill;
-    end
+    second_first <= first_lowest;
+    second_lowest <= first_rest & (~first_rest + 32'd1);
+    second_rest <= first_rest & (first_rest - 32'd1);
+    second_position <= first_position;
+    second_last <= first_last;
+    second_partial <= first_partial;
+    second_page <= first_page;
+    second_fill <= first_fill;
   end
 
   always_ff @(posedge clk) begin
@@ -396,19 +395,17 @@ module tm_dispatch #(
 
     assign write = second_valid & (second_position == 2'(p));
 
-    tm_clock_gate u_gate_position (.clk(clk), .enable(write | rst), .scan_en(scan_en), .gclk(position_clk));
+    tm_clock_gate u_gate_position (.clk(clk), .enable(write), .scan_en(scan_en), .gclk(position_clk));
 
     always_ff @(posedge position_clk) begin
-      if (write) begin
-        first_page_q <= page_one;
-        first_fill_q <= lookup_fill(page_one, second_partial, second_page, second_fill);
-        second_page_q <= page_two;
-        second_fill_q <= lookup_fill(page_two, second_partial, second_page, second_fill);
-        rest_q <= second_rest;
-        partial_q <= second_partial;
-        partial_page_q <= second_page;
-        partial_fill_q <= second_fill;
-      end
+      first_page_q <= page_one;
+      first_fill_q <= lookup_fill(page_one, second_partial, second_page, second_fill);
+      second_page_q <= page_two;
+      second_fill_q <= lookup_fill(page_two, second_partial, second_page, second_fill);
+      rest_q <= second_rest;
+      partial_q <= second_partial;
+      partial_page_q <= second_page;
+      partial_fill_q <= second_fill;
     end
 
     always_ff @(posedge clk) begin
@@ -437,19 +434,17 @@ module tm_dispatch #(
   // Hold the track's ITS fields for the lanes
   logic its_clk;
 
-  tm_clock_gate u_gate_its (.clk(clk), .enable(track_start | rst), .scan_en(scan_en), .gclk(its_clk));
+  tm_clock_gate u_gate_its (.clk(clk), .enable(track_start), .scan_en(scan_en), .gclk(its_clk));
 
   always_ff @(posedge its_clk) begin
-    if (track_start) begin
-      track_params <= hold_fields[69:0];
-      for (int f = 0; f < 5; f++) begin
-        track_variance[f] <= variance(hold_fields[REC_VAR+8*f +: 8]);
-      end
-      track_index <= hold_index;
-      track_bin_low <= bin_low;
-      track_bin_high <= bin_high;
-      track_slice <= centre;
+    track_params <= hold_fields[69:0];
+    for (int f = 0; f < 5; f++) begin
+      track_variance[f] <= variance(hold_fields[REC_VAR+8*f +: 8]);
     end
+    track_index <= hold_index;
+    track_bin_low <= bin_low;
+    track_bin_high <= bin_high;
+    track_slice <= centre;
   end
 
   // Hand the track to the lowest-numbered lane with a free slot; drop a track without pages.
@@ -514,16 +509,27 @@ module tm_dispatch #(
     end
   end
 
-  // End scoring once every stage and lane is empty, after a short drain
+  // End a pass once every stage, lane and store is quiet, after a short drain
   logic lanes_idle;
   logic quiet;
   logic finishing;
+  logic last_pass;
   logic [2:0] drain;
+  logic scoring;
+  logic bounding;
+  logic [2:0] bound_lane;
+  logic [38:0] bound_next;
+  logic bound_gclk;
+  logic floor_gclk;
+  logic [13:0] pass_count;
+  logic pass_count_gclk;
 
   assign quiet = active & walk_done & ~its_waiting & ~hold_valid & (build_state == BUILD_FREE)
                & (reads_out == 3'd0) & ~finish_valid & ~sample_valid & ~first_valid & ~second_valid
                & lanes_idle;
   assign finishing = quiet & (drain == 3'(DRAIN - 1));
+  assign last_pass = ~(|lane_compacted);
+  assign pass_begin = seg_close | pass_arbitrated;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -536,42 +542,109 @@ module tm_dispatch #(
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
+      scoring <= 1'b0;
       drain <= '0;
+      bounding <= 1'b0;
+      bound_lane <= '0;
+      pass_done <= 1'b0;
       scoring_done <= 1'b0;
     end else begin
+      pass_done <= 1'b0;
       scoring_done <= 1'b0;
-      if (seg_close) begin
+      if (pass_begin) begin
         active <= 1'b1;
         drain <= '0;
       end else if (finishing) begin
         active <= 1'b0;
-        scoring_done <= 1'b1;
       end else if (quiet) begin
         drain <= drain + 3'd1;
       end else begin
         drain <= '0;
       end
+      if (seg_close) begin
+        scoring <= 1'b1;
+      end else if (finishing & last_pass) begin
+        scoring <= 1'b0;
+        scoring_done <= 1'b1;
+      end
+      if (finishing & ~last_pass) begin
+        bounding <= 1'b1;
+        bound_lane <= '0;
+      end else if (bounding) begin
+        bound_lane <= bound_lane + 3'd1;
+        if (bound_lane == 3'(LANES - 1)) begin
+          bounding <= 1'b0;
+          pass_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Bound of the pass: the smallest lane ceiling, one lane per cycle, or the largest key after the last pass
+  always_comb begin
+    bound_next = lane_limit[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (bound_lane == 3'(l)) begin
+        bound_next = lane_limit[l];
+      end
+    end
+  end
+
+  tm_clock_gate u_gate_bound (.clk(clk), .enable(finishing | bounding), .scan_en(scan_en), .gclk(bound_gclk));
+
+  always_ff @(posedge bound_gclk) begin
+    if (finishing) begin
+      bound <= '1;
+    end else if (bound_next < bound) begin
+      bound <= bound_next;
+    end
+  end
+
+  // Floor of the next pass
+  tm_clock_gate u_gate_floor (.clk(clk), .enable(pass_arbitrated), .scan_en(scan_en), .gclk(floor_gclk));
+
+  always_ff @(posedge floor_gclk) begin
+    floor <= bound;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | seg_close) begin
+      floor_valid <= 1'b0;
+    end else if (pass_arbitrated) begin
+      floor_valid <= 1'b1;
+    end
+  end
+
+  // Count passes, saturating at the trailer field
+  tm_clock_gate u_gate_pass_count (.clk(clk), .enable(seg_close | pass_arbitrated | rst), .scan_en(scan_en), .gclk(pass_count_gclk));
+
+  always_ff @(posedge pass_count_gclk) begin
+    if (rst | seg_close) begin
+      pass_count <= 14'd1;
+    end else if (pass_count != 14'h3FFF) begin
+      pass_count <= pass_count + 14'd1;
     end
   end
 
   // Count scoring events, saturating at 32 bits; the strobes are summed and registered first
-  logic [4:0][31:0] count;
-  logic [4:0][2:0] step;
+  logic [3:0][31:0] count;
+  logic [3:0][2:0] step;
   logic snapshot_clk;
+  logic snapshot;
+  logic [13:0] passes_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       step <= '0;
     end else begin
       step[0] <= 3'(ones(lane_scored));
-      step[1] <= 3'(ones(cand_drop));
-      step[2] <= {2'b00, active};
-      step[3] <= 3'(ones(lane_busy));
-      step[4] <= 3'(ones(lane_stall));
+      step[1] <= {2'b00, scoring};
+      step[2] <= 3'(ones(lane_busy));
+      step[3] <= 3'(ones(lane_stall));
     end
   end
 
-  for (genvar c = 0; c < 5; c++) begin : g_counter
+  for (genvar c = 0; c < 4; c++) begin : g_counter
     tm_event_counter #(.STEP_BITS(3)) u_counter (
       .clk(clk),
       .rst(rst),
@@ -583,23 +656,27 @@ module tm_dispatch #(
   end
 
   // Snapshot the counters at the edge that raises scoring_done
-  tm_clock_gate u_gate_snapshot (.clk(clk), .enable(finishing | rst), .scan_en(scan_en), .gclk(snapshot_clk));
+  assign snapshot = finishing & last_pass;
+
+  tm_clock_gate u_gate_snapshot (.clk(clk), .enable(snapshot | rst), .scan_en(scan_en), .gclk(snapshot_clk));
 
   always_ff @(posedge snapshot_clk) begin
     if (rst) begin
       candidates_scored <= '0;
-      candidate_drops <= '0;
+      passes_last <= '0;
       scoring_cycles <= '0;
       lane_busy_cycles <= '0;
       lane_contention_cycles <= '0;
-    end else if (finishing) begin
+    end else begin
       candidates_scored <= count[0];
-      candidate_drops <= count[1];
-      scoring_cycles <= count[2];
-      lane_busy_cycles <= count[3];
-      lane_contention_cycles <= count[4];
+      passes_last <= pass_count;
+      scoring_cycles <= count[1];
+      lane_busy_cycles <= count[2];
+      lane_contention_cycles <= count[3];
     end
   end
+
+  assign scoring_passes = 32'(passes_last);
 
   // Decode an 8-bit variance code
   function automatic logic [19:0] variance(input logic [7:0] code);

@@ -33,6 +33,7 @@ module tm_lane #(
   output logic [4:0]           req_slice,
   output logic [2:0][7:0]      req_addr,
   input  logic [2:0]           grant,
+  input  logic                 hold,
 
   input  logic                 rd_valid,
   input  logic [4:0]           rd_bank,
@@ -42,6 +43,7 @@ module tm_lane #(
   output logic [63:0]          cand_data,
 
   output logic                 idle,
+  output logic                 drained,
   output logic                 busy_cycle,
   output logic                 stall_cycle,
   output logic                 scored
@@ -194,34 +196,30 @@ module tm_lane #(
   assign slot_load[0] = taking & ~track_slot;
   assign slot_load[1] = taking & track_slot;
 
-  tm_clock_gate u_gate_queued (.clk(clk), .enable(taking | rst), .scan_en(scan_en), .gclk(queued_clk));
+  tm_clock_gate u_gate_queued (.clk(clk), .enable(taking), .scan_en(scan_en), .gclk(queued_clk));
 
   always_ff @(posedge queued_clk) begin
-    if (taking) begin
-      queued_slot <= track_slot;
-      queued_slice <= track_slice;
-      queued_first_valid <= track_first_valid;
-      queued_first_page <= track_first_page;
-      queued_first_fill <= track_first_fill;
-      queued_second_valid <= track_second_valid;
-      queued_second_page <= track_second_page;
-      queued_second_fill <= track_second_fill;
-      queued_rest <= track_rest;
-      queued_partial <= track_partial;
-      queued_partial_page <= track_partial_page;
-      queued_partial_fill <= track_partial_fill;
-    end
+    queued_slot <= track_slot;
+    queued_slice <= track_slice;
+    queued_first_valid <= track_first_valid;
+    queued_first_page <= track_first_page;
+    queued_first_fill <= track_first_fill;
+    queued_second_valid <= track_second_valid;
+    queued_second_page <= track_second_page;
+    queued_second_fill <= track_second_fill;
+    queued_rest <= track_rest;
+    queued_partial <= track_partial;
+    queued_partial_page <= track_partial_page;
+    queued_partial_fill <= track_partial_fill;
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
     logic [SLOT_BITS-1:0] data;
 
-    tm_clock_gate u_gate_slot (.clk(clk), .enable(slot_load[i] | rst), .scan_en(scan_en), .gclk(slot_clk[i]));
+    tm_clock_gate u_gate_slot (.clk(clk), .enable(slot_load[i]), .scan_en(scan_en), .gclk(slot_clk[i]));
 
     always_ff @(posedge slot_clk[i]) begin
-      if (slot_load[i]) begin
-        data <= {track_bin_high, track_bin_low, track_index, track_variance, track_params};
-      end
+      data <= {track_bin_high, track_bin_low, track_index, track_variance, track_params};
     end
 
     assign slot_data[i] = data;
@@ -231,13 +229,14 @@ module tm_lane #(
   // a further cycle on, so that the allocator holds the new slice by then
   assign advance = grant | {3{start}};
   assign pending = (advance & follow_valid) | (~advance & head_valid);
-  assign busy_now = active & (|pending);
+  assign busy_now = active & (|pending) & ~hold;
   assign exhausted = active & ~warm & ~(|pending);
   assign load = queued_valid & (~active | exhausted);
 
   assign req_start = start;
-  assign req_head_valid = head_valid;
-  assign req_follow_valid = follow_valid;
+  // Request nothing while the store compacts; grants already registered still arrive
+  assign req_head_valid = head_valid & ~{3{hold}};
+  assign req_follow_valid = follow_valid & ~{3{hold}};
   assign req_slice = position_bank[1];
   assign req_addr = head_addr;
 
@@ -273,14 +272,14 @@ module tm_lane #(
     logic [3:0] ahead_fill_q;
     logic [31:0] remaining_q;
 
-    tm_clock_gate u_gate_walk (.clk(clk), .enable(load | advance[j] | rst), .scan_en(scan_en), .gclk(walk_clk[j]));
+    tm_clock_gate u_gate_walk (.clk(clk), .enable(load | advance[j]), .scan_en(scan_en), .gclk(walk_clk[j]));
 
     always_ff @(posedge walk_clk[j]) begin
       if (load) begin
         follow_page_q <= queued_first_page[j];
         follow_slot_q <= 3'd0;
         follow_fill_q <= queued_first_fill[j];
-      end else if (advance[j]) begin
+      end else begin
         head_addr_q <= {follow_page_q, follow_slot_q};
         if (follow_last[j]) begin
           follow_page_q <= ahead_page_q;
@@ -292,14 +291,14 @@ module tm_lane #(
       end
     end
 
-    tm_clock_gate u_gate_ahead (.clk(clk), .enable(load | consume[j] | rst), .scan_en(scan_en), .gclk(ahead_clk[j]));
+    tm_clock_gate u_gate_ahead (.clk(clk), .enable(load | consume[j]), .scan_en(scan_en), .gclk(ahead_clk[j]));
 
     always_ff @(posedge ahead_clk[j]) begin
       if (load) begin
         ahead_page_q <= queued_second_page[j];
         ahead_fill_q <= queued_second_fill[j];
         remaining_q <= queued_rest[j];
-      end else if (consume[j]) begin
+      end else begin
         ahead_page_q <= lowest_page[j];
         ahead_fill_q <= lowest_fill[j];
         remaining_q <= remaining_q & ~lowest[j];
@@ -312,17 +311,15 @@ module tm_lane #(
     assign remaining[j] = remaining_q;
   end
 
-  tm_clock_gate u_gate_table (.clk(clk), .enable(load | rst), .scan_en(scan_en), .gclk(table_clk));
+  tm_clock_gate u_gate_table (.clk(clk), .enable(load), .scan_en(scan_en), .gclk(table_clk));
 
   always_ff @(posedge table_clk) begin
-    if (load) begin
-      position_bank[0] <= queued_slice - 5'd1;
-      position_bank[1] <= queued_slice;
-      position_bank[2] <= queued_slice + 5'd1;
-      partial <= queued_partial;
-      partial_page <= queued_partial_page;
-      partial_fill <= queued_partial_fill;
-    end
+    position_bank[0] <= queued_slice - 5'd1;
+    position_bank[1] <= queued_slice;
+    position_bank[2] <= queued_slice + 5'd1;
+    partial <= queued_partial;
+    partial_page <= queued_partial_page;
+    partial_fill <= queued_partial_fill;
   end
 
   // Update walk and track state
@@ -419,175 +416,157 @@ module tm_lane #(
   end
 
   // Register the lane input, edge 5, with its variances decoded, and the ITS fields of its slot
-  tm_clock_gate u_gate_in (.clk(clk), .enable(rd_valid | rst), .scan_en(scan_en), .gclk(in_clk));
+  tm_clock_gate u_gate_in (.clk(clk), .enable(rd_valid), .scan_en(scan_en), .gclk(in_clk));
 
   always_ff @(posedge in_clk) begin
-    if (rd_valid) begin
-      in_params <= rd_data[69:0];
-      in_index <= rd_data[REC_INDEX +: 13];
-      in_bin <= rd_data[REC_BIN +: 3];
-      in_bank <= rd_bank;
-      its_params <= slot_data[tag_slot[L-1]][69:0];
-      its_variance <= slot_data[tag_slot[L-1]][70 +: 100];
-      its_bin_low <= slot_data[tag_slot[L-1]][180 +: 3];
-      its_bin_high <= slot_data[tag_slot[L-1]][183 +: 3];
-      for (int f = 0; f < 5; f++) begin
-        in_variance[f] <= variance(rd_data[REC_VAR+8*f +: 8]);
-      end
+    in_params <= rd_data[69:0];
+    in_index <= rd_data[REC_INDEX +: 13];
+    in_bin <= rd_data[REC_BIN +: 3];
+    in_bank <= rd_bank;
+    its_params <= slot_data[tag_slot[L-1]][69:0];
+    its_variance <= slot_data[tag_slot[L-1]][70 +: 100];
+    its_bin_low <= slot_data[tag_slot[L-1]][180 +: 3];
+    its_bin_high <= slot_data[tag_slot[L-1]][183 +: 3];
+    for (int f = 0; f < 5; f++) begin
+      in_variance[f] <= variance(rd_data[REC_VAR+8*f +: 8]);
     end
   end
 
   // Stage 1: residual magnitudes and summed variances
-  tm_clock_gate u_gate_s1 (.clk(clk), .enable(in_valid | rst), .scan_en(scan_en), .gclk(s1_clk));
+  tm_clock_gate u_gate_s1 (.clk(clk), .enable(in_valid), .scan_en(scan_en), .gclk(s1_clk));
 
   always_ff @(posedge s1_clk) begin
-    if (in_valid) begin
-      for (int f = 0; f < 5; f++) begin
-        logic [14:0] forward;
-        logic [13:0] backward;
-        forward = 15'(signed'(its_params[14*f +: 14])) - 15'(signed'(in_params[14*f +: 14]));
-        backward = in_params[14*f +: 14] - its_params[14*f +: 14];
-        if (forward[14]) begin
-          s1_abs[f] <= backward;
-        end else begin
-          s1_abs[f] <= forward[13:0];
-        end
-        s1_sum[f] <= its_variance[f] + in_variance[f];
+    for (int f = 0; f < 5; f++) begin
+      logic [14:0] forward;
+      logic [13:0] backward;
+      forward = 15'(signed'(its_params[14*f +: 14])) - 15'(signed'(in_params[14*f +: 14]));
+      backward = in_params[14*f +: 14] - its_params[14*f +: 14];
+      if (forward[14]) begin
+        s1_abs[f] <= backward;
+      end else begin
+        s1_abs[f] <= forward[13:0];
       end
-      s1_meta[27] <= tag_slot[L];
-      s1_meta[26:22] <= tag_bank[L];
-      s1_meta[21:14] <= tag_addr[L];
-      s1_meta[13:1] <= in_index;
-      s1_meta[0] <= in_bin >= its_bin_low && in_bin <= its_bin_high;
+      s1_sum[f] <= its_variance[f] + in_variance[f];
     end
+    s1_meta[27] <= tag_slot[L];
+    s1_meta[26:22] <= tag_bank[L];
+    s1_meta[21:14] <= tag_addr[L];
+    s1_meta[13:1] <= in_index;
+    s1_meta[0] <= in_bin >= its_bin_low && in_bin <= its_bin_high;
   end
 
   // Stage 2: find the leading one of the variance sum and scale the residual by half the shift
-  tm_clock_gate u_gate_s2 (.clk(clk), .enable(s1_valid | rst), .scan_en(scan_en), .gclk(s2_clk));
+  tm_clock_gate u_gate_s2 (.clk(clk), .enable(s1_valid), .scan_en(scan_en), .gclk(s2_clk));
 
   always_ff @(posedge s2_clk) begin
-    if (s1_valid) begin
-      for (int f = 0; f < 5; f++) begin
-        logic [19:0] lead;
-        logic [9:0] shift;
-        logic [11:0] shifted;
-        logic [3:0] mantissa;
-        logic over;
-        for (int b = 0; b < 20; b++) begin
-          lead[b] = s1_sum[f][b] & ((s1_sum[f] >> (b + 1)) == 20'd0);
-        end
-        shifted = '0;
-        mantissa = '0;
-        over = 1'b0;
-        for (int h = 0; h < 10; h++) begin
-          shift[h] = lead[19-2*h] | lead[18-2*h];
-          shifted = shifted | ({12{shift[h]}} & 12'(s1_abs[f][11:0] << h));
-          over = over | (shift[h] & ((s1_abs[f][11:0] >> (12 - h)) != 12'd0));
-        end
-        for (int b = 0; b < 20; b++) begin
-          mantissa = mantissa | ({4{lead[b]}} & 4'((s1_sum[f] << (19 - b)) >> 15));
-        end
-        s2_shifted[f] <= shifted;
-        s2_odd[f] <= lead[18] | lead[16] | lead[14] | lead[12] | lead[10] | lead[8] | lead[6] | lead[4] | lead[2] | lead[0];
-        s2_sat[f] <= (|s1_abs[f][13:12]) | ~(|lead) | over;
-        s2_mantissa[f] <= mantissa;
+    for (int f = 0; f < 5; f++) begin
+      logic [19:0] lead;
+      logic [9:0] shift;
+      logic [11:0] shifted;
+      logic [3:0] mantissa;
+      logic over;
+      for (int b = 0; b < 20; b++) begin
+        lead[b] = s1_sum[f][b] & ((s1_sum[f] >> (b + 1)) == 20'd0);
       end
-      s2_meta <= s1_meta;
+      shifted = '0;
+      mantissa = '0;
+      over = 1'b0;
+      for (int h = 0; h < 10; h++) begin
+        shift[h] = lead[19-2*h] | lead[18-2*h];
+        shifted = shifted | ({12{shift[h]}} & 12'(s1_abs[f][11:0] << h));
+        over = over | (shift[h] & ((s1_abs[f][11:0] >> (12 - h)) != 12'd0));
+      end
+      for (int b = 0; b < 20; b++) begin
+        mantissa = mantissa | ({4{lead[b]}} & 4'((s1_sum[f] << (19 - b)) >> 15));
+      end
+      s2_shifted[f] <= shifted;
+      s2_odd[f] <= lead[18] | lead[16] | lead[14] | lead[12] | lead[10] | lead[8] | lead[6] | lead[4] | lead[2] | lead[0];
+      s2_sat[f] <= (|s1_abs[f][13:12]) | ~(|lead) | over;
+      s2_mantissa[f] <= mantissa;
     end
+    s2_meta <= s1_meta;
   end
 
   // Stage 3: square in carry-save form, and the reciprocal of the mantissa
-  tm_clock_gate u_gate_s3 (.clk(clk), .enable(s2_valid | rst), .scan_en(scan_en), .gclk(s3_clk));
+  tm_clock_gate u_gate_s3 (.clk(clk), .enable(s2_valid), .scan_en(scan_en), .gclk(s3_clk));
 
   always_ff @(posedge s3_clk) begin
-    if (s2_valid) begin
-      for (int f = 0; f < 5; f++) begin
-        logic [1:0][36:0] reduced;
-        reduced = reduce_rows(square_rows(s2_shifted[f]), 7);
-        s3_square[f][0] <= reduced[0][23:0];
-        s3_square[f][1] <= reduced[1][23:0];
-        s3_odd[f] <= s2_odd[f];
-        s3_sat[f] <= s2_sat[f];
-        s3_reciprocal[f] <= reciprocal(s2_mantissa[f]);
-      end
-      s3_meta <= s2_meta;
+    for (int f = 0; f < 5; f++) begin
+      logic [1:0][36:0] reduced;
+      reduced = reduce_rows(square_rows(s2_shifted[f]), 7);
+      s3_square[f][0] <= reduced[0][23:0];
+      s3_square[f][1] <= reduced[1][23:0];
+      s3_odd[f] <= s2_odd[f];
+      s3_sat[f] <= s2_sat[f];
+      s3_reciprocal[f] <= reciprocal(s2_mantissa[f]);
     end
+    s3_meta <= s2_meta;
   end
 
   // Stage 4: resolve the square
-  tm_clock_gate u_gate_s4 (.clk(clk), .enable(s3_valid | rst), .scan_en(scan_en), .gclk(s4_clk));
+  tm_clock_gate u_gate_s4 (.clk(clk), .enable(s3_valid), .scan_en(scan_en), .gclk(s4_clk));
 
   always_ff @(posedge s4_clk) begin
-    if (s3_valid) begin
-      for (int f = 0; f < 5; f++) begin
-        s4_square[f] <= s3_square[f][0] + s3_square[f][1];
-        s4_odd[f] <= s3_odd[f];
-        s4_sat[f] <= s3_sat[f];
-        s4_reciprocal[f] <= s3_reciprocal[f];
-      end
-      s4_meta <= s3_meta;
+    for (int f = 0; f < 5; f++) begin
+      s4_square[f] <= s3_square[f][0] + s3_square[f][1];
+      s4_odd[f] <= s3_odd[f];
+      s4_sat[f] <= s3_sat[f];
+      s4_reciprocal[f] <= s3_reciprocal[f];
     end
+    s4_meta <= s3_meta;
   end
 
   // Stage 5: weight the square by the reciprocal, in carry-save form
-  tm_clock_gate u_gate_s5 (.clk(clk), .enable(s4_valid | rst), .scan_en(scan_en), .gclk(s5_clk));
+  tm_clock_gate u_gate_s5 (.clk(clk), .enable(s4_valid), .scan_en(scan_en), .gclk(s5_clk));
 
   always_ff @(posedge s5_clk) begin
-    if (s4_valid) begin
-      for (int f = 0; f < 5; f++) begin
-        logic [12:0][36:0] rows;
-        for (int i = 0; i < 13; i++) begin
-          rows[i] = {37{s4_reciprocal[f][i]}} & (37'(s4_square[f]) << i);
-        end
-        s5_product[f] <= reduce_rows(rows, 13);
-        s5_odd[f] <= s4_odd[f];
-        s5_sat[f] <= s4_sat[f];
+    for (int f = 0; f < 5; f++) begin
+      logic [12:0][36:0] rows;
+      for (int i = 0; i < 13; i++) begin
+        rows[i] = {37{s4_reciprocal[f][i]}} & (37'(s4_square[f]) << i);
       end
-      s5_meta <= s4_meta;
+      s5_product[f] <= reduce_rows(rows, 13);
+      s5_odd[f] <= s4_odd[f];
+      s5_sat[f] <= s4_sat[f];
     end
+    s5_meta <= s4_meta;
   end
 
   // Stage 6: terms, limited to 16 bits; an odd shift doubles the square
-  tm_clock_gate u_gate_s6 (.clk(clk), .enable(s5_valid | rst), .scan_en(scan_en), .gclk(s6_clk));
+  tm_clock_gate u_gate_s6 (.clk(clk), .enable(s5_valid), .scan_en(scan_en), .gclk(s6_clk));
 
   always_ff @(posedge s6_clk) begin
-    if (s5_valid) begin
-      for (int f = 0; f < 5; f++) begin
-        logic [18:0] scaled;
-        logic [36:0] product;
-        product = s5_product[f][0] + s5_product[f][1];
-        scaled = 19'(product >> (s5_odd[f] ? 18 : 19));
-        if (s5_sat[f] || scaled[18:16] != 3'd0) begin
-          s6_term[f] <= 16'hFFFF;
-        end else begin
-          s6_term[f] <= scaled[15:0];
-        end
+    for (int f = 0; f < 5; f++) begin
+      logic [18:0] scaled;
+      logic [36:0] product;
+      product = s5_product[f][0] + s5_product[f][1];
+      scaled = 19'(product >> (s5_odd[f] ? 18 : 19));
+      if (s5_sat[f] || scaled[18:16] != 3'd0) begin
+        s6_term[f] <= 16'hFFFF;
+      end else begin
+        s6_term[f] <= scaled[15:0];
       end
-      s6_meta <= s5_meta;
     end
+    s6_meta <= s5_meta;
   end
 
   // Stage 7: sum of terms
-  tm_clock_gate u_gate_s7 (.clk(clk), .enable(s6_valid | rst), .scan_en(scan_en), .gclk(s7_clk));
+  tm_clock_gate u_gate_s7 (.clk(clk), .enable(s6_valid), .scan_en(scan_en), .gclk(s7_clk));
 
   always_ff @(posedge s7_clk) begin
-    if (s6_valid) begin
-      s7_total <= 19'(s6_term[0]) + 19'(s6_term[1]) + 19'(s6_term[2]) + 19'(s6_term[3]) + 19'(s6_term[4]);
-      s7_meta <= s6_meta;
-    end
+    s7_total <= 19'(s6_term[0]) + 19'(s6_term[1]) + 19'(s6_term[2]) + 19'(s6_term[3]) + 19'(s6_term[4]);
+    s7_meta <= s6_meta;
   end
 
   // Stage 8: cut and candidate entry
-  tm_clock_gate u_gate_out (.clk(clk), .enable(s7_valid | rst), .scan_en(scan_en), .gclk(out_clk));
+  tm_clock_gate u_gate_out (.clk(clk), .enable(s7_valid), .scan_en(scan_en), .gclk(out_clk));
 
   always_ff @(posedge out_clk) begin
-    if (s7_valid) begin
-      logic [15:0] chi2;
-      logic [9:0] its_index;
-      its_index = slot_data[s7_meta[27]][170 +: 10];
-      chi2 = (|s7_total[18:16]) ? 16'hFFFF : s7_total[15:0];
-      cand_data <= {chi2, its_index, s7_meta[13:1], s7_meta[26:22], s7_meta[21:14], 12'd0};
-    end
+    logic [15:0] chi2;
+    logic [9:0] its_index;
+    its_index = slot_data[s7_meta[27]][170 +: 10];
+    chi2 = (|s7_total[18:16]) ? 16'hFFFF : s7_total[15:0];
+    cand_data <= {chi2, its_index, s7_meta[13:1], s7_meta[26:22], s7_meta[21:14], 12'd0};
   end
 
   // Advance stage valids
@@ -621,6 +600,7 @@ module tm_lane #(
 
   // Report status
   assign idle = ~active & ~queued_valid & (slot_count == '0) & ~done_valid & ~cand_valid;
+  assign drained = (slot_count == '0) & ~(|grant) & ~cand_valid;
   assign busy_cycle = busy_last;
   assign stall_cycle = busy_last & ~(|grant);
   assign scored = done_valid;
