@@ -154,10 +154,11 @@ Second review
      - Candidate overflow drops pairs by arrival order, so which pairs survive
        depends on bank contention and the match stream is not best-first.
      - serious
-     - None in this design. The overflow is counted exactly and the kept set is
-       declared unspecified. A rescoring pass over narrower chi-square intervals
-       would remove it and is not built.
-     - test=overflow checks order, uniqueness and counts only; open
+     - Scoring runs in passes over successive key intervals, and a lane that
+       fills its store compacts it to the 128 smallest keys and lowers its
+       ceiling, so no candidate is lost (third review below).
+     - test=overflow, test=full, test=shared, test=boundary, test=pass_reset
+       compare the exact match stream with the model
    * - S3
      - Scoring can start while ITS records are still in the ITS propagator, and
        the ingest counters miss drops among the last records.
@@ -186,3 +187,75 @@ Second review
        both edges; 32 slices over the quadrant, clamped at the edges; windows
        and residuals never wrap.
      - test=basic, test=workload (tracks near the quadrant edges)
+
+Third review
+------------
+
+The scoring passes that replaced the candidate drop of S2 went through a third
+round, with only the requirements and the changed pages of the specification
+and interface at hand. Each case was worked by hand and on a small model of the
+pass logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The ingest section opened the next ingest at scoring end, so after a
+       segment of several passes the next ingest would write the directory copy
+       that the last arbitration uses as its TPC used bitmap.
+     - serious
+     - The next ingest opens at scoring end only after a segment of one pass,
+       and after the last arbitration otherwise, in every section that names
+       it.
+     - test=overflow (a segment of several passes, then one of one pass, both
+       compared exactly)
+   * - T2
+     - The end-of-pass condition left out the dispatcher, so a pass could end
+       while it was still reading the directory, before any lane held a track.
+     - serious
+     - A pass ends only once the dispatcher has passed the last index of the
+       bit-reversed order.
+     - test=full, test=shared, test=boundary (an early end loses matches)
+   * - T3
+     - Ceilings and store counts were not said to return at a pass start; with
+       two lanes a ceiling carried over gives an empty interval and a pass loop
+       that never ends, and a count carried over duplicates keys.
+     - serious
+     - Each pass starts with every ceiling at the largest key and every store
+       empty, and sweeps read only the addresses below the count.
+     - test=shared, test=boundary (two lanes whose ceilings differ)
+   * - T4
+     - A full segment always takes several passes, so its scoring time grows
+       by several times, and far more for a wide cut, while both inputs are
+       held.
+     - serious
+     - Matched ITS tracks are skipped from the second pass on. The pass and
+       cycle figures, typical and worst, are stated in the specification. A
+       flag per track for candidates above the bound, which would dispatch
+       fewer tracks again, is not built.
+     - test=full (pass count within its bounds; figures in run r09)
+   * - T5
+     - The directory copy was named by the segment number, which skips values
+       when alignment discards a segment, so two segments in flight could use
+       one copy.
+     - serious
+     - The copy alternates with every segment that closes, from copy 0 after
+       rst_n.
+     - test=align (discarded segments between matched ones)
+   * - T6
+     - The 16 spare entries for candidates in flight during a compaction were
+       not derived, and the pass count that a testbench may check was not
+       given.
+     - minor
+     - The specification counts at most 15 in flight, and each lane asserts that
+       its store never takes a write when full. The interface gives the bounds
+       of the pass count.
+     - every bench run (assertion); trailer and SCORING_PASSES checked against
+       the bounds in every test
+
