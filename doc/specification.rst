@@ -61,12 +61,13 @@ Units
        ``tm_clock_gate``, ``tm_sync``, ``tm_reset_sync``
      - Every macro, clock gate and synchronizer
 
-LANES is the sizing parameter, planned at 5 with a range of 2 to 6. Trial
-synthesis sets it to come nearest 88,000 cells. Each lane with its crossbar port
-and sorter came to about 25,000 cells and the rest of the block to about 81,000,
-so LANES is 1: 105,849 cells, where 2 lanes give 132,368, above what the sign-off
-fits on this machine in one level. With one lane a segment with more than about
-240 pairs under the cut is scored in several passes (see Scoring passes).
+LANES is the sizing parameter, planned at 5 with a range of 2 to 6. Synthesis
+sets it to come nearest 88,000 cells within that range and within what the
+sign-off fits on this machine in one level, about 110,000 cells. Each lane with
+its crossbar port and sorter comes to about 19,800 cells and the rest of the
+block to about 61,400 (run r09), so LANES is 2: 101,100 cells. One lane gives
+81,259 and three would give about 121,000. A segment with more than 478 pairs
+under the cut is always scored in several passes (see Scoring passes).
 
 Memories
 --------
@@ -452,8 +453,10 @@ TREADYs and the match output valid) are reset by the synchronizer output, and th
 rest of the domain by a copy delayed by one flop. A beat taken at the edge where
 TREADY falls is therefore taken while the logic behind it still runs, and is then
 cleared. Every flop but the synchronizers has a synchronous reset or none, so it
-can be a scan flop. ``tm_clock_gate`` is enabled while its domain is in reset, so
-that gated registers see the reset.
+can be a scan flop. A ``tm_clock_gate`` whose registers have a reset is enabled
+while its domain is in reset, so that those registers see the reset. A gated
+register loads only when its gate is enabled, so its enable is not repeated in
+its own logic.
 
 The ring crossing is a four-phase request and acknowledge with held data. Only
 the request and acknowledge levels are reset. The held address, write data, read
@@ -472,9 +475,10 @@ Floorplan
 ---------
 
 The die is a rectangle sized for 56% utilization of macros and cells, with an
-aspect ratio between 1 and 1.3. At 88,000 cells of about 0.15 um2 and 54,775 um2
-of macros it is about 384 x 314 um (aspect 1.22). The outline is fixed at RTL
-freeze from the measured cell area.
+aspect ratio between 1 and 1.3. The outline is fixed at RTL freeze from the
+measured cell area. At LANES = 2 the netlist has 16,087 um2 of cells and
+52,668 um2 of 40 macros, which gives a core of 387.018 x 317.520 um and a die of
+389.178 x 319.680 um (124,412 um2, aspect 1.217).
 
 .. list-table::
    :header-rows: 1
