@@ -8,7 +8,7 @@ SHELL := bash
 
 # Design
 export DESIGN ?= mancos_tm
-export LANES ?= 1
+export LANES ?= 2
 
 # Machine share of one build
 export THREADS ?= 8

@@ -76,12 +76,13 @@ set core_width [snap $core_width $site_width]
 set core_height [snap [expr {$core_area / $core_width + $y_grid / 2}] $y_grid]
 
 # Hold the outline fixed since RTL freeze
-# It was derived as above from 15,264 um2 of cells and 51,966 um2 of macros, and
-# no longer follows the cell area, so that later netlists keep the same die.
-puts [format "floorplan: derived core %.3f x %.3f um, frozen core 382.698 x 313.200 um" \
+# It was derived as above at LANES = 2 from 16,087 um2 of cells and 52,668 um2
+# of macros, and no longer follows the cell area, so that later netlists keep
+# the same die.
+puts [format "floorplan: derived core %.3f x %.3f um, frozen core 387.018 x 317.520 um" \
   $core_width $core_height]
-set core_width 382.698
-set core_height 313.200
+set core_width 387.018
+set core_height 317.520
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

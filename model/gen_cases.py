@@ -1115,10 +1115,11 @@ def case_shared():
     its = []
     tpc = []
     pairs = []
-    cells = all_cells(rng, 95)
+    cells = all_cells(rng, 170)
 
     # Two ITS tracks and two equal TPC tracks per cell, every pair at chi-square 2
-    for s, b in cells[:75]:
+    # Their 600 pairs are more than the stores of two lanes hold.
+    for s, b in cells[:150]:
         base = (0, rng.randrange(-4000, 4000), rng.randrange(-2000, 2000), rng.randrange(-2000, 2000), 0)
         first = exact_fields(s, b, base)
         second = exact_fields(s, b, plus(base, (0, 0, 8, 0, 0)))
@@ -1128,7 +1129,7 @@ def case_shared():
         pairs += [(first, partner, 32), (second, partner, 32)]
 
     # single pairs at chi-square 1 and 4
-    for n, (s, b) in enumerate(cells[75:]):
+    for n, (s, b) in enumerate(cells[150:]):
         base = (0, rng.randrange(-4000, 4000), rng.randrange(-2000, 2000), rng.randrange(-2000, 2000), 0)
         offsets = (0, 4, 0, 0, 0) if n % 2 else (0, 8, 0, 0, 0)
         its.append(exact_fields(s, b, base))
@@ -1140,8 +1141,8 @@ def case_shared():
     case.segment(0xB4, its, tpc)
     results = case.finish()
     shared = [c for c in results[0].candidates if c.chi2 == 32]
-    if len(shared) != 300 or len(results[0].matches) != 170:
-        raise RuntimeError("shared case does not give 300 pairs at one chi-square and 170 matches")
+    if len(shared) != 600 or len(results[0].matches) != 320:
+        raise RuntimeError("shared case does not give 600 pairs at one chi-square and 320 matches")
 
 
 def case_boundary():
@@ -1152,11 +1153,11 @@ def case_boundary():
     tpc = []
     pairs = []
 
-    # 300 pairs at 32 sixteenths with 40 just below (31) and 40 just above (33)
-    values = [31] * 40 + [32] * 300 + [33] * 40
+    # 600 pairs at 32 sixteenths with 40 just below (31) and 40 just above (33)
+    values = [31] * 40 + [32] * 600 + [33] * 40
     rng.shuffle(values)
     offsets = {31: (1, 5, 2, 1, 0), 32: (0, 4, 4, 0, 0), 33: (0, 5, 2, 2, 0)}
-    for n, (s, b) in enumerate(all_cells(rng, 95)):
+    for n, (s, b) in enumerate(all_cells(rng, 170)):
         for k in range(4):
             value = values[4 * n + k]
             base = (0, -4500 + 3000 * k, rng.randrange(-2000, 2000), rng.randrange(-2000, 2000), 0)
@@ -1170,15 +1171,15 @@ def case_boundary():
     rng.shuffle(tpc)
     case.segment(0xB8, its, tpc)
     results = case.finish()
-    if len(results[0].matches) != 380:
-        raise RuntimeError("boundary case does not match all 380 pairs")
+    if len(results[0].matches) != 680:
+        raise RuntimeError("boundary case does not match all 680 pairs")
 
     # check that the first compaction of one lane puts its ceiling inside the 32s
     first = sorted(c.key for c in results[0].candidates[:tm.COMPACT_ENTRIES])
     ceiling = first[tm.KEPT_ENTRIES - 1]
     below = sum(1 for c in results[0].candidates if c.chi2 == 32 and c.key <= ceiling)
-    print(f"  first ceiling {ceiling}, with {below} pairs at 32 at or below it and {300 - below} above")
-    if ceiling[0] != 32 or below in (0, 300):
+    print(f"  first ceiling {ceiling}, with {below} pairs at 32 at or below it and {600 - below} above")
+    if ceiling[0] != 32 or below in (0, 600):
         raise RuntimeError("boundary case puts no pass boundary inside the pairs at 32")
 
 

@@ -299,8 +299,9 @@ class Segments(unittest.TestCase):
         self.assertEqual(len(r.matches), 150)
         self.assertEqual([(m.its_index, m.tpc_index) for m in r.matches],
                          [(k, 2 * k) for k in range(150)])
-        self.assertEqual(r.passes, (2, 3))
-        self.assertEqual(r.beats[-1].data >> 4 & 0x3FFF, 2)
+        fewest = 2 if 300 > tm.LANES * (tm.COMPACT_ENTRIES - 1) else 1
+        self.assertEqual(r.passes, (fewest, 3))
+        self.assertEqual(r.beats[-1].data >> 4 & 0x3FFF, fewest)
         self.assertEqual(r.beats[-1].data >> 42 & 0x7FF, 150)
         self.assertEqual(r.counters[5:7], [None, None])
         self.assertEqual(r.counters[10], 150)

@@ -3,7 +3,7 @@
 module mancos_tm
   import tm_pkg::*;
 #(
-  parameter int LANES = 1
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -467,8 +467,11 @@ module mancos_tm_tb;
       fail($sformatf("segment %0d beat %0d (expected.hex line %0d): expected %h, got %h",
                      check_segment, check_line - segment_first[check_segment], check_line,
                      expected[check_line][64:0], beat));
-    if (beat[64])
+    if (beat[64]) begin
       check_passes(check_segment, beat[17:4], "the trailer");
+      $display("%t: segment %0d done, %0d matches, %0d scoring passes", $realtime, check_segment,
+               beat[52:42], beat[17:4]);
+    end
     check_line++;
     beats_compared++;
     if (beat[64]) begin
