@@ -232,10 +232,20 @@ util-check: $(BUILD_DIR)/2_1_floorplan.def $(LATEST_DEF)
 clock-check:
 	LAYOUT_SESSION='$(LAYOUT_SESSION)' $(PYTHON) scripts/clock_check.py --work $(CHECK_DIR)/clock
 
-# Bank read latency and the bank-to-lane paths
+# Bank read latency and the bank-to-lane paths of the final database, setup at SS and hold at FF
+# BANK_SPEF takes corner=file pairs (slow, fast), such as the sign-off's extraction, in place of the ECO's.
+BANK_NETLIST ?= $(BUILD_DIR)/7_eco.v
+BANK_SPEF ?=
 bank-report:
-	LAYOUT_SESSION='$(LAYOUT_SESSION)' $(PYTHON) scripts/bank_report.py --work $(CHECK_DIR)/bank \
+	LAYOUT_SESSION='$(LAYOUT_SESSION)' $(PYTHON) scripts/bank_report.py --netlist $(BANK_NETLIST) \
+	  --db $(BUILD_DIR)/7_eco.odb $(BANK_SPEF:%=--spef %) --work $(CHECK_DIR)/bank \
 	  --report $(REPORTS_DIR)/bank_report.txt
+
+# Bank read latency of any netlist, such as a synthesized one
+.PHONY: bank-latency
+bank-latency:
+	$(PYTHON) scripts/bank_report.py --latency-only --netlist $(BANK_NETLIST) --work $(CHECK_DIR)/bank_latency \
+	  --report $(REPORTS_DIR)/bank_latency.txt
 
 # Every check, each run even when one before it fails
 checks:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bank read latency from the netlist, and slack and length of every bank-to-lane path."""
+"""Bank read latency, and slack and routed length of every bank-to-lane path."""
 
 import argparse
 import os
@@ -10,16 +10,17 @@ import sys
 import time
 from collections import defaultdict
 
-from layout_reader import LayoutError, read_def, read_def_nets, read_lef, read_pin_directions
+from layout_reader import LayoutError, read_lef, read_pin_directions
+from netlist_reader import read_verilog
 
-# The latency bound of the specification, and the latency the crossbar is built for
+# Latency bound and the cells of the crossbar
 MAX_LATENCY = 7
 BANK = re.compile(r"^u_xbar/g_group\[(\d+)\]\.u_group/g_bank\[(\d+)\]\.u_bank/u_macro$")
 LANE_REGISTER = re.compile(r"^g_lane\[(\d+)\]\.u_lane/")
 REQUEST_ORIGIN = re.compile(r"^(g_lane\[\d+\]\.u_lane/|u_xbar/u_allocator/)")
 REGISTER = ("SDF", "DFF", "DHL", "DLL", "ASYNC")
 STOP = ("ICG", "TIE", "TAPCELL", "FILLER", "DECAP")
-LOG_LIMIT = 20_000_000
+MACRO_INPUTS = r"(addr_in\[\d+\]|ce_in|we_in)"
 
 
 class Netlist:
@@ -141,16 +142,19 @@ def read_stages(netlist, macro, lanes):
     return found, stages, links
 
 
-# Registers from the grant and request registers to the macro's address pins
-def request_stages(netlist, macro):
-    frontier = netlist.pin_nets(macro, r"addr_in\[\d+\]")
+# Register stages from the grant and request registers to the macro's input pins, origin first
+def request_chain(netlist, macro):
+    frontier = netlist.pin_nets(macro, MACRO_INPUTS)
+    chain = []
     seen = set()
-    for stage in range(1, MAX_LATENCY + 1):
+    for _ in range(MAX_LATENCY + 1):
         registers = netlist.backward(frontier) - seen
         if not registers:
             return None
-        if any(REQUEST_ORIGIN.match(register) for register in registers):
-            return stage - 1
+        origin = {register for register in registers if REQUEST_ORIGIN.match(register)}
+        if origin:
+            return [origin] + chain
+        chain.insert(0, registers)
         seen |= registers
         frontier = [netlist.net_of[(register, "D")] for register in registers if (register, "D") in netlist.net_of]
     return None
@@ -166,13 +170,54 @@ def lane_segments(stages, links, lane, stage_count):
     return chain
 
 
+# Keep the origin registers that belong to the allocator or to this lane
+def lane_origin(origin, lane):
+    return {register for register in origin
+            if not (match := LANE_REGISTER.match(register)) or int(match.group(1)) == lane}
+
+
+def run_session(session, script, env, log_path, timeout):
+    start = time.time()
+    try:
+        with open(log_path, "w") as log:
+            status = subprocess.run(shlex.split(session) + [script], stdout=log, stderr=subprocess.STDOUT,
+                                    env=dict(os.environ, **env), timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        status = f"timed out after {timeout} s"
+    print(f"bank-report: {os.path.basename(script)} ended ({status}) in {time.time() - start:.0f} s, log {log_path}")
+    return status
+
+
+def read_figures(path, failures):
+    figures = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if words[:1] == ["path"] and len(words) == 9:
+                figures[words[1]] = {"slack": float(words[2]), "length": float(words[3]), "nets": int(words[4]),
+                                     "distance": float(words[5]), "start": words[6], "end": words[7],
+                                     "place": words[8]}
+            elif words[:1] == ["nopath"] and len(words) == 2:
+                figures[words[1]] = None
+            else:
+                failures.append(f"{path}:{number}: line not understood")
+    return figures
+
+
+def edge_label(first, last):
+    return f"{first}-{last}"
+
+
 def main():
+    build = os.environ.get("BUILD_DIR", "build/mancos_tm")
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--db", help="database to time (default the latest of 6_final.odb, 5_2_route.odb and "
-                                     "3_3_place.odb)")
-    parser.add_argument("--def", dest="def_path", help="DEF of the same database (default written from it)")
+    parser.add_argument("--netlist", default=os.path.join(build, "7_eco.v"))
+    parser.add_argument("--db", default=os.path.join(build, "7_eco.odb"))
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
+                        help="parasitics of a corner (slow, fast); default the ECO's extraction for both")
+    parser.add_argument("--latency-only", action="store_true", help="count the latency of the netlist, no timing")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--report", required=True, help="report file to write")
+    parser.add_argument("--report", required=True)
     parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", "1")))
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--script", default="scripts/bank_report.tcl")
@@ -184,61 +229,38 @@ def main():
         print("FAIL bank-report")
         return 1
 
-    session = os.environ.get("LAYOUT_SESSION", "").strip()
-    if not session:
-        return fail("LAYOUT_SESSION is not set; run through make bank-report")
-    build = os.environ.get("BUILD_DIR", "build/mancos_tm")
-    database = args.db
-    if database is None:
-        for name in ("6_final.odb", "5_2_route.odb", "3_3_place.odb"):
-            if os.path.isfile(os.path.join(build, name)):
-                database = os.path.join(build, name)
-                break
-        else:
-            return fail(f"no placed or routed database in {build}")
-    routed = os.path.basename(database).startswith(("5_2", "6_", "7_"))
+    # Check the inputs
     lefs = os.environ.get("SC_LEF", "").split() + os.environ.get("ADDITIONAL_LEFS", "").split()
-    libs = os.environ.get("SLOW_LIB_FILES", "").split()
-    missing = [path for path in [database, args.sdc, args.script] + lefs + libs if not os.path.isfile(path)]
-    if missing or not lefs or not libs:
-        return fail(f"missing {', '.join(missing) or 'SC_LEF, ADDITIONAL_LEFS or SLOW_LIB_FILES'}")
+    corners = {"slow": os.environ.get("SLOW_LIB_FILES", "").split(),
+               "fast": os.environ.get("FAST_LIB_FILES", "").split()}
+    parasitics = {corner: os.path.join(build, "7_eco.spef") for corner in corners}
+    for pair in args.spef:
+        corner, _, path = pair.partition("=")
+        if corner not in corners or not path:
+            return fail(f"--spef {pair}: give slow=FILE or fast=FILE")
+        parasitics[corner] = path
+    session = os.environ.get("LAYOUT_SESSION", "").strip()
+    needed = [args.netlist] + lefs
+    if not args.latency_only:
+        if not session:
+            return fail("LAYOUT_SESSION is not set; run through make bank-report")
+        needed += [args.db, args.sdc, args.script] + list(parasitics.values()) + corners["slow"] + corners["fast"]
+    missing = [path for path in needed if not os.path.isfile(path)]
+    if missing or not lefs or (not args.latency_only and not all(corners.values())):
+        return fail(f"missing {', '.join(missing) or 'SC_LEF, ADDITIONAL_LEFS, SLOW_LIB_FILES or FAST_LIB_FILES'}")
     os.makedirs(args.work, exist_ok=True)
-    if routed:
-        print(f"bank-report: routed database {database}; lengths are routed wire")
-    else:
-        print(f"bank-report: no routed database yet, so the placed database {database} stands in; lengths are "
-              "pin half-perimeters and slack rests on estimated wires")
 
-    def run(script, env, log_name):
-        log_path = os.path.join(args.work, log_name)
-        start = time.time()
-        try:
-            with open(log_path, "w") as log:
-                status = subprocess.run(shlex.split(session) + [script], stdout=log, stderr=subprocess.STDOUT,
-                                        env=dict(os.environ, **env), timeout=args.timeout).returncode
-        except subprocess.TimeoutExpired:
-            status = f"timed out after {args.timeout} s"
-        print(f"bank-report: {script} ended ({status}) in {time.time() - start:.0f} s, log {log_path}")
-        return status
-
-    # Read the netlist of the database
-    def_path = args.def_path
-    if def_path is None:
-        def_path = os.path.join(args.work, "design.def")
-        if os.path.exists(def_path):
-            os.remove(def_path)
-        status = run("scripts/write_views.tcl", {"CHECK_DB": database, "CHECK_DEF": def_path}, "write_def.log")
-        if status != 0 or not os.path.isfile(def_path):
-            return fail("the DEF of the database was not written")
+    # Read the netlist
+    print(f"bank-report: reading {args.netlist}")
     try:
-        sizes, classes = read_lef(lefs)
+        _, classes = read_lef(lefs)
         directions = read_pin_directions(lefs)
-        design = read_def(def_path)
-        netlist = Netlist(design["components"], read_def_nets(def_path), directions, classes)
+        components, nets = read_verilog(args.netlist, directions)
+        netlist = Netlist(components, nets, directions, classes)
     except (LayoutError, OSError, ValueError, IndexError) as error:
         return fail(str(error))
 
-    # Count the stages of every bank
+    # Count the register edges from every bank to every lane
     banks = {}
     for name in netlist.master:
         found = BANK.match(name)
@@ -251,86 +273,169 @@ def main():
     segments = {}
     for bank, macro in sorted(banks.items()):
         found, stages, links = read_stages(netlist, macro, args.lanes)
-        request = request_stages(netlist, macro)
+        request = request_chain(netlist, macro)
         if request is None:
-            failures.append(f"bank {bank}: no grant or request register found behind the address pins")
+            failures.append(f"bank {bank}: no grant or request register found behind the macro inputs")
         for lane in range(args.lanes):
             if lane not in found:
                 failures.append(f"bank {bank}: read data reach no input register of lane {lane}")
                 continue
             if request is None:
                 continue
-            latencies[(bank, lane)] = (request, found[lane], request + 1 + found[lane])
-            chain = lane_segments(stages, links, lane, found[lane])
-            segments[(bank, lane)] = [({macro}, chain[0])] + [(chain[index], chain[index + 1])
-                                                              for index in range(len(chain) - 1)]
-    print(f"bank-report: {len(banks)} banks, {args.lanes} lanes, latency counted from the grant register to the "
-          "lane input register")
+            latencies[(bank, lane)] = (len(request) - 1, found[lane], len(request) + found[lane])
+            chain = [lane_origin(request[0], lane)] + request[1:] + [{macro}] + lane_segments(stages, links, lane,
+                                                                                                found[lane])
+            segments[(bank, lane)] = [(chain[index], chain[index + 1]) for index in range(len(chain) - 1)]
+    print(f"bank-report: {len(banks)} banks, {args.lanes} lanes, latency counted from the grant register "
+          "(edge 0) to the lane input register")
 
-    # Time each segment
-    segment_file = os.path.join(args.work, "segments.txt")
-    with open(segment_file, "w") as listing:
-        for (bank, lane), parts in segments.items():
-            for index, (sources, targets) in enumerate(parts):
-                key = f"{bank}.{lane}.{index + 1}"
-                for source in sorted(sources):
-                    listing.write(f"from {key} {{{source}/{'clk' if source == banks[bank] else 'CLK'}}}\n")
-                for target in sorted(targets):
-                    listing.write(f"to {key} {{{target}/D}}\n")
-    figures = os.path.join(args.work, "paths.txt")
-    if os.path.exists(figures):
-        os.remove(figures)
-    status = run(args.script, {"CHECK_DB": database, "CHECK_SDC": args.sdc, "CHECK_LIBS": " ".join(libs),
-                               "CHECK_SEGMENTS": segment_file, "CHECK_OUT": figures,
-                               "CHECK_PARASITICS": "extract" if routed else "placement"}, "timing.log")
+    # Time each distinct segment at both corners
     paths = {}
-    if status != 0 or not os.path.isfile(figures):
-        failures.append(f"the timing session failed ({status})")
-    else:
-        with open(figures) as stream:
-            for number, line in enumerate(stream, 1):
-                words = line.split()
-                if words[:1] == ["path"] and len(words) == 7:
-                    paths[words[1]] = (float(words[2]), float(words[3]), int(words[4]), words[5], words[6])
-                elif words[:1] == ["nopath"] and len(words) == 2:
-                    paths[words[1]] = None
-                else:
-                    failures.append(f"{figures}:{number}: line not understood")
+    keys = {}
+    if not args.latency_only and segments:
+        listing_path = os.path.join(args.work, "segments.txt")
+        with open(listing_path, "w") as listing:
+            for parts in segments.values():
+                for sources, targets in parts:
+                    identity = (frozenset(sources), frozenset(targets))
+                    if identity in keys:
+                        continue
+                    key = f"s{len(keys)}"
+                    keys[identity] = key
+                    for source in sorted(sources):
+                        pin = "clk" if netlist.kind[source] == "macro" else "CLK"
+                        listing.write(f"from {key} {{{source}/{pin}}}\n")
+                    for target in sorted(targets):
+                        if netlist.kind[target] == "macro":
+                            for pin in sorted(netlist.pins[target]):
+                                if re.fullmatch(MACRO_INPUTS, pin):
+                                    listing.write(f"to {key} {{{target}/{pin}}}\n")
+                        else:
+                            listing.write(f"to {key} {{{target}/D}}\n")
+        print(f"bank-report: {sum(len(parts) for parts in segments.values())} segments, {len(keys)} distinct")
+        for corner, delay in (("slow", "max"), ("fast", "min")):
+            out = os.path.join(args.work, f"paths_{corner}.txt")
+            if os.path.exists(out):
+                os.remove(out)
+            print(f"bank-report: timing the {corner} corner ({'setup' if delay == 'max' else 'hold'}) "
+                  f"on {parasitics[corner]}")
+            status = run_session(session, args.script,
+                                 {"CHECK_DB": args.db, "CHECK_SDC": args.sdc, "CHECK_LIBS": " ".join(corners[corner]),
+                                  "CHECK_SPEF": parasitics[corner], "CHECK_DELAY": delay,
+                                  "CHECK_SEGMENTS": listing_path, "CHECK_OUT": out},
+                                 os.path.join(args.work, f"timing_{corner}.log"), args.timeout)
+            if status != 0 or not os.path.isfile(out):
+                failures.append(f"the {corner} timing session failed ({status})")
+                paths[corner] = {}
+            else:
+                paths[corner] = read_figures(out, failures)
+        for corner, figures in paths.items():
+            untimed = [key for key in keys.values() if figures.get(key) is None]
+            if untimed:
+                failures.append(f"{len(untimed)} segments without a timed path at the {corner} corner, "
+                                f"first {untimed[0]}")
+
+    # Write the report
+    def figure(bank, lane, index, corner):
+        sources, targets = segments[(bank, lane)][index]
+        return paths.get(corner, {}).get(keys.get((frozenset(sources), frozenset(targets))))
+
+    rows = []
+    for (bank, lane), parts in sorted(segments.items()):
+        for index in range(len(parts)):
+            setup = figure(bank, lane, index, "slow")
+            hold = figure(bank, lane, index, "fast")
+            rows.append((bank, lane, edge_label(index, index + 1), setup, hold))
+
+    # Summarize each bank; segments that every bank shares do not tell banks apart
+    users = defaultdict(set)
+    for (bank, lane), parts in segments.items():
+        for sources, targets in parts:
+            users[(lane, keys.get((frozenset(sources), frozenset(targets))))].add(bank)
+    summary = {}
+    for (bank, lane), parts in sorted(segments.items()):
+        entry = {"setup": [], "hold": [], "own": [], "length": 0.0, "complete": True}
+        for index, (sources, targets) in enumerate(parts):
+            setup = figure(bank, lane, index, "slow")
+            hold = figure(bank, lane, index, "fast")
+            label = edge_label(index, index + 1)
+            if setup is None or hold is None:
+                entry["complete"] = False
+                continue
+            entry["setup"].append((setup["slack"], label))
+            entry["hold"].append((hold["slack"], label))
+            entry["length"] += setup["length"]
+            if len(users[(lane, keys.get((frozenset(sources), frozenset(targets))))]) < len(banks):
+                entry["own"].append((setup["slack"], label))
+        summary[(bank, lane)] = entry
+    complete = {key: entry for key, entry in summary.items() if entry["complete"] and entry["own"]}
+    labels = [edge_label(index, index + 1) for index in range(max((len(parts) for parts in segments.values()),
+                                                                   default=0))]
 
     # Write the report
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as report:
-        report.write(f"# Bank-to-lane paths of {database}\n")
-        report.write("# " + ("routed wire lengths" if routed else
-                             "placed database: lengths are pin half-perimeters, slack rests on estimated wires")
-                     + "; slack at SS in functional mode, ps\n")
-        report.write("# bank lane request_regs read_regs latency segment slack_ps length_um nets startpoint endpoint\n")
-        for (bank, lane), (request, read, latency) in sorted(latencies.items()):
-            for index in range(1, read + 1):
-                path = paths.get(f"{bank}.{lane}.{index}")
-                if path is None:
-                    report.write(f"{bank} {lane} {request} {read} {latency} {index} - - - - -\n")
-                else:
-                    slack, length, nets, start, end = path
-                    report.write(f"{bank} {lane} {request} {read} {latency} {index} {slack:.1f} {length:.1f} {nets} "
-                                 f"{start} {end}\n")
+        report.write(f"Bank-to-lane paths of {args.netlist}\n")
+        if not args.latency_only:
+            report.write(f"Database {args.db}, setup at the slow corner on {parasitics['slow']}, hold at the fast "
+                         f"corner on {parasitics['fast']}\n")
+            report.write("Slack in ps. Length is the routed wire of the nets on the worst setup path and "
+                         "distance the Manhattan distance from its start to its end, both in um.\n")
+        report.write("\nLatency in cycles from the grant register (edge 0) to the lane input register\n")
+        report.write(f"{'bank':>4}  " + " ".join(f"lane{lane:<2d}" for lane in range(args.lanes))
+                     + "  request+bank+read edges\n")
+        for bank in sorted(banks):
+            cells = [latencies.get((bank, lane)) for lane in range(args.lanes)]
+            edges = " ".join(f"{request}+1+{read}" for request, read, _ in filter(None, cells))
+            report.write(f"{bank:4d}  " + " ".join(f"{cell[2] if cell else '-':>6}" for cell in cells)
+                         + f"  {edges}\n")
+        if not args.latency_only:
+            report.write("\nWorst setup slack (SS) of each segment, least hold slack (FF) and wire of each bank\n")
+            report.write(f"{'bank':>4} {'lane':>4} " + " ".join(f"{label:>7}" for label in labels)
+                         + f" {'hold':>7} {'at':>5} {'length':>7}\n")
+            for (bank, lane), entry in sorted(summary.items()):
+                if not entry["complete"]:
+                    report.write(f"{bank:4d} {lane:4d} untimed\n")
+                    continue
+                hold, hold_at = min(entry["hold"])
+                report.write(f"{bank:4d} {lane:4d} " + " ".join(f"{slack:7.1f}" for slack, _ in entry["setup"])
+                             + f" {hold:7.1f} {hold_at:>5} {entry['length']:7.1f}\n")
+            report.write("\nSegments, edge to edge\n")
+            report.write(f"{'bank':>4} {'lane':>4} {'edges':>5} {'setup':>7} {'hold':>7} {'length':>7} "
+                         f"{'distance':>8}  worst setup path start > end (x,y of both ends)\n")
+            for bank, lane, label, setup, hold in rows:
+                if setup is None:
+                    report.write(f"{bank:4d} {lane:4d} {label:>5} {'-':>7} {'-':>7}\n")
+                    continue
+                hold_text = f"{hold['slack']:7.1f}" if hold else f"{'-':>7}"
+                report.write(f"{bank:4d} {lane:4d} {label:>5} {setup['slack']:7.1f} {hold_text} "
+                             f"{setup['length']:7.1f} {setup['distance']:8.1f}  {setup['start']} > {setup['end']} "
+                             f"({setup['place']})\n")
     print(f"bank-report: report written to {args.report}")
 
-    # Summarize by bank
-    print(f"  {'bank':>4} {'lane':>4} {'latency':>7}  {'segment slack (ps) and length (um), macro to lane':}")
-    for (bank, lane), (request, read, latency) in sorted(latencies.items()):
-        parts = []
-        for index in range(1, read + 1):
-            path = paths.get(f"{bank}.{lane}.{index}")
-            parts.append("no path" if path is None else f"{path[0]:7.1f} {path[1]:6.1f}")
-        print(f"  {bank:4d} {lane:4d} {latency:3d} ({request}+1+{read})  " + " | ".join(parts))
-    missing_paths = [key for key, path in paths.items() if path is None]
-    if missing_paths:
-        failures.append(f"{len(missing_paths)} segments without a timed path, first {missing_paths[0]}")
-    if paths:
-        worst = min((path for path in paths.values() if path), default=None)
-        if worst:
-            print(f"bank-report: worst segment slack {worst[0]:.1f} ps, {worst[3]} to {worst[4]}")
+    # Name the worst and best bank by the segments that are not common to all banks
+    if complete:
+        print(f"  {'bank':>4} {'lane':>4} {'cycles':>6} " + " ".join(f"{label:>7}" for label in labels)
+              + f" {'hold':>7} {'length':>7}")
+        for (bank, lane), entry in sorted(complete.items()):
+            print(f"  {bank:4d} {lane:4d} {latencies[(bank, lane)][2]:6d} "
+                  + " ".join(f"{slack:7.1f}" for slack, _ in entry["setup"])
+                  + f" {min(entry['hold'])[0]:7.1f} {entry['length']:7.1f}")
+        worst = min(complete, key=lambda key: min(complete[key]["own"]))
+        best = max(complete, key=lambda key: min(complete[key]["own"]))
+        for word, key in (("worst", worst), ("best", best)):
+            slack, label = min(complete[key]["own"])
+            print(f"bank-report: {word} bank {key[0]} to lane {key[1]}: setup slack {slack:.1f} ps on edges {label}, "
+                  f"{complete[key]['length']:.1f} um of wire from edge 0 to the lane")
+        shared = min(min(entry["setup"]) for entry in complete.values())
+        print(f"bank-report: least setup slack of any segment {shared[0]:.1f} ps on edges {shared[1]}")
+        hold_worst = min(complete, key=lambda key: min(complete[key]["hold"]))
+        slack, label = min(complete[hold_worst]["hold"])
+        print(f"bank-report: least hold slack {slack:.1f} ps, bank {hold_worst[0]} edges {label}")
+        negative = [key for key, entry in complete.items()
+                    if min(entry["setup"])[0] < 0 or min(entry["hold"])[0] < 0]
+        if negative:
+            failures.append(f"negative slack on the paths of {len(negative)} banks, first bank {negative[0][0]}")
 
     # Judge the latency
     values = sorted({latency for _, _, latency in latencies.values()})
@@ -341,7 +446,7 @@ def main():
         for (bank, lane), (_, _, latency) in latencies.items():
             by_value[latency].append(f"{bank}.{lane}")
         failures.append("latency differs between banks: " + "; ".join(
-            f"{value} cycles from {len(keys)} ({', '.join(keys[:4])})" for value, keys in sorted(by_value.items())))
+            f"{value} cycles from {len(pairs)} ({', '.join(pairs[:4])})" for value, pairs in sorted(by_value.items())))
     if values and values[-1] > MAX_LATENCY:
         failures.append(f"latency {values[-1]} cycles is over the bound of {MAX_LATENCY}")
     if failures:

@@ -1,22 +1,13 @@
 # Slack and wire length of the bank-to-lane path segments
 
-# Read the slow corner, the database and the functional constraints
+# Read one corner, the database, the functional constraints and the extracted parasitics
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CHECK_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {$::env(CHECK_PARASITICS) eq "extract"} {
-  set ::clock_tree_built 1
-}
+set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
-
-# Estimate the wires, or extract them once the design is routed
-if {$::env(CHECK_PARASITICS) eq "extract"} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
+read_spef $::env(CHECK_SPEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -38,26 +29,32 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
+puts "bank_report: [dict size $starts] segments to time ($::env(CHECK_DELAY) delay)"
 
-# Routed length of a net, or the half perimeter of its pins before routing
 proc net_length {name} {
   set net [$::block findNet $name]
   if {$net == "NULL"} {
-    return -1
+    return 0.0
   }
   set wire [$net getWire]
-  if {$wire != "NULL"} {
-    return [expr {double([$wire getLength]) / $::dbu}]
+  if {$wire == "NULL"} {
+    return 0.0
   }
-  set box [$net getTermBBox]
-  return [expr {double([$box dx] + [$box dy]) / $::dbu}]
+  return [expr {double([$wire getLength]) / $::dbu}]
 }
 
-# Find the worst path of each segment and add up its wires
+proc pin_place {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Find the worst path of each segment, add up its wires and measure how far it reaches
 set out [open $::env(CHECK_OUT) w]
+set count 0
 foreach segment [dict keys $starts] {
   set found [find_timing_paths -from [dict get $starts $segment] -to [dict get $ends $segment] \
-    -group_path_count 1 -path_delay max]
+    -group_path_count 1 -path_delay $::env(CHECK_DELAY)]
   if {[llength $found] == 0} {
     puts $out "nopath $segment"
     continue
@@ -65,8 +62,7 @@ foreach segment [dict keys $starts] {
   set end [lindex $found 0]
   set nets {}
   foreach point [get_property $end points] {
-    set pin [get_property $point pin]
-    set net [get_nets -quiet -of_objects $pin]
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
     if {[llength $net] == 1 && [lsearch -exact $nets [get_full_name $net]] < 0} {
       lappend nets [get_full_name $net]
     }
@@ -75,8 +71,17 @@ foreach segment [dict keys $starts] {
   foreach net $nets {
     set length [expr {$length + [net_length $net]}]
   }
-  puts $out [format "path %s %.2f %.2f %d %s %s" $segment [get_property $end slack] $length [llength $nets] \
-    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  set points [get_property $end points]
+  lassign [pin_place [get_property [lindex $points 0] pin]] x0 y0
+  lassign [pin_place [get_property [lindex $points end] pin]] x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  puts $out [format "path %s %.1f %.1f %d %.1f %s %s %.0f,%.0f>%.0f,%.0f" $segment [get_property $end slack] \
+    $length [llength $nets] $distance [get_full_name [get_property $end startpoint]] \
+    [get_full_name [get_property $end endpoint]] $x0 $y0 $x1 $y1]
+  incr count
+  if {$count % 20 == 0} {
+    puts "bank_report: $count segments timed"
+  }
 }
 close $out
-puts "bank_report: [dict size $starts] segments timed"
+puts "bank_report: $count of [dict size $starts] segments timed"
