@@ -247,6 +247,14 @@ bank-latency:
 	$(PYTHON) scripts/bank_report.py --latency-only --netlist $(BANK_NETLIST) --work $(CHECK_DIR)/bank_latency \
 	  --report $(REPORTS_DIR)/bank_latency.txt
 
+# Banks, lanes and crossbar registers of the final database, placed by query
+.PHONY: floorplan-report
+floorplan-report: | $(REPORTS_DIR) $(LOG_DIR)
+	@test -s $(BUILD_DIR)/7_eco.odb || { echo "floorplan-report: no $(BUILD_DIR)/7_eco.odb"; exit 1; }
+	$(call step,floorplan report,floorplan_report,CHECK_DB=$(BUILD_DIR)/7_eco.odb \
+	  CHECK_REPORT=$(REPORTS_DIR)/floorplan_report.txt $(call LAYOUT_SCRIPT,scripts/floorplan_report.tcl))
+	@echo "   report: $(REPORTS_DIR)/floorplan_report.txt"
+
 # Every check, each run even when one before it fails
 checks:
 	@failed=""; for check in scan-check xcheck vt-check util-check clock-check bank-report; do \
