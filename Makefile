@@ -103,7 +103,7 @@ cell-count: $(BUILD_DIR)/1_synth.v | $(REPORTS_DIR)
 # Layout stages, each on the database of the one before
 # Every file in flow/ that is no stage script is taken to be read by all stages.
 LAYOUT_STAGES := floorplan scan_swap tapcell pdn global_place scan_stitch place cts global_route detail_route finish eco views
-FLOW_OWN_STEPS := flow/gds.py flow/picture.tcl flow/final_picture.tcl
+FLOW_OWN_STEPS := flow/gds.py flow/picture.tcl flow/final_picture.tcl flow/units_picture.tcl
 FLOW_COMMON = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(FLOW_OWN_STEPS),$(sort $(shell find flow -type f 2>/dev/null)))
 LAYOUT_SETTINGS = $(KIT_SETTINGS) --set TOOL="$(LAYOUT_TOOL_VERSION)"
 
@@ -164,6 +164,20 @@ view-%:
 final-picture: $(BUILD_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/final_picture.tcl > $(LOG_DIR)/6_picture.log 2>&1
 	@echo "picture: $(REPORTS_DIR)/6_final_layout.png"
+
+# Picture for the README: cells of the final layout coloured by unit over the macros
+# The picture needs the GUI, which ends with status 0 even on an error, so the log and the file are checked.
+.PHONY: readme-picture
+readme-picture: | $(REPORTS_DIR) $(LOG_DIR)
+	@test -s $(BUILD_DIR)/7_eco.def || { echo "readme-picture: no $(BUILD_DIR)/7_eco.def"; exit 1; }
+	@rm -f $(REPORTS_DIR)/layout_units.png
+	$(call step,units picture,layout_units,PICTURE_DEF=$(BUILD_DIR)/7_eco.def \
+	  PICTURE_FILE=$(REPORTS_DIR)/layout_units.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(PIN_CORES) openroad -no_splash -gui -exit flow/units_picture.tcl)
+	@if grep -q "ERROR" $(LOG_DIR)/layout_units.log || ! test -s $(REPORTS_DIR)/layout_units.png; then \
+	  grep "ERROR" $(LOG_DIR)/layout_units.log; echo "== units picture: not written"; exit 1; \
+	fi
+	@echo "   picture: $(REPORTS_DIR)/layout_units.png"
 
 # Constraints and taps of the placed design, before routing
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
