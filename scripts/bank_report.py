@@ -204,6 +204,12 @@ def read_figures(path, failures):
     return figures
 
 
+# Name a file of the checkout by its relative path
+def shown(path):
+    relative = os.path.relpath(path)
+    return path if relative.startswith("..") else relative
+
+
 def edge_label(first, last):
     return f"{first}-{last}"
 
@@ -251,7 +257,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     # Read the netlist
-    print(f"bank-report: reading {args.netlist}")
+    print(f"bank-report: reading {shown(args.netlist)}")
     try:
         _, classes = read_lef(lefs)
         directions = read_pin_directions(lefs)
@@ -318,7 +324,7 @@ def main():
             if os.path.exists(out):
                 os.remove(out)
             print(f"bank-report: timing the {corner} corner ({'setup' if delay == 'max' else 'hold'}) "
-                  f"on {parasitics[corner]}")
+                  f"on {shown(parasitics[corner])}")
             status = run_session(session, args.script,
                                  {"CHECK_DB": args.db, "CHECK_SDC": args.sdc, "CHECK_LIBS": " ".join(corners[corner]),
                                   "CHECK_SPEF": parasitics[corner], "CHECK_DELAY": delay,
@@ -375,10 +381,10 @@ def main():
     # Write the report
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as report:
-        report.write(f"Bank-to-lane paths of {args.netlist}\n")
+        report.write(f"Bank-to-lane paths of {shown(args.netlist)}\n")
         if not args.latency_only:
-            report.write(f"Database {args.db}, setup at the slow corner on {parasitics['slow']}, hold at the fast "
-                         f"corner on {parasitics['fast']}\n")
+            report.write(f"Database {shown(args.db)}, setup at the slow corner on {shown(parasitics['slow'])}, hold "
+                         f"at the fast corner on {shown(parasitics['fast'])}\n")
             report.write("Slack in ps. Length is the routed wire of the nets on the worst setup path and "
                          "distance the Manhattan distance from its start to its end, both in um.\n")
         report.write("\nLatency in cycles from the grant register (edge 0) to the lane input register\n")
@@ -411,7 +417,7 @@ def main():
                 report.write(f"{bank:4d} {lane:4d} {label:>5} {setup['slack']:7.1f} {hold_text} "
                              f"{setup['length']:7.1f} {setup['distance']:8.1f}  {setup['start']} > {setup['end']} "
                              f"({setup['place']})\n")
-    print(f"bank-report: report written to {args.report}")
+    print(f"bank-report: report written to {shown(args.report)}")
 
     # Name the worst and best bank by the segments that are not common to all banks
     if complete:
