@@ -44,8 +44,8 @@ puts "floorplan_report: [llength $names] cells, [dict size $kinds] macros"
 set die [$block getDieArea]
 puts $out "Die [um [$die dx]] x [um [$die dy]] um"
 puts $out ""
-puts $out "Macros (origin and pin edge in um)"
-puts $out [format "%-58s %-18s %8s %8s %-6s %8s" macro master x y orient pin_x]
+puts $out "Macros (origin, pin edge and the span of the read data and address pins, in um)"
+puts $out [format "%-58s %-18s %8s %8s %-6s %8s  %-13s %-13s" macro master x y orient pin_x read_pins_y address_pins_y]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -63,13 +63,23 @@ foreach entry [lsort -command {apply {{a b} {
   lassign $entry location inst
   lassign $location x y
   set pin_x {}
+  set read_y {}
+  set address_y {}
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] eq "clk"} {
-      set pin_x [um [lindex [$iterm getAvgXY] 1]]
+    set pin [[$iterm getMTerm] getName]
+    lassign [$iterm getAvgXY] ok pin_left pin_bottom
+    if {$pin eq "clk"} {
+      set pin_x [um $pin_left]
+    } elseif {[string match rd_out* $pin]} {
+      lappend read_y $pin_bottom
+    } elseif {[string match addr_in* $pin]} {
+      lappend address_y $pin_bottom
     }
   }
-  puts $out [format "%-58s %-18s %8s %8s %-6s %8s" [plain $inst] [[$inst getMaster] getName] [um $x] [um $y] \
-    [$inst getOrient] $pin_x]
+  set read_span [format "%s-%s" [um [tcl::mathfunc::min {*}$read_y]] [um [tcl::mathfunc::max {*}$read_y]]]
+  set address_span [format "%s-%s" [um [tcl::mathfunc::min {*}$address_y]] [um [tcl::mathfunc::max {*}$address_y]]]
+  puts $out [format "%-58s %-18s %8s %8s %-6s %8s  %-13s %-13s" [plain $inst] [[$inst getMaster] getName] [um $x] \
+    [um $y] [$inst getOrient] $pin_x $read_span $address_span]
 }
 
 # Bands between the bank rows, from the bank macros
