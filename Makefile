@@ -103,7 +103,7 @@ cell-count: $(BUILD_DIR)/1_synth.v | $(REPORTS_DIR)
 # Layout stages, each on the database of the one before
 # Every file in flow/ that is no stage script is taken to be read by all stages.
 LAYOUT_STAGES := floorplan scan_swap tapcell pdn global_place scan_stitch place cts global_route detail_route finish eco views
-FLOW_OWN_STEPS := flow/gds.py flow/picture.tcl flow/final_picture.tcl
+FLOW_OWN_STEPS := flow/gds.py flow/picture.tcl flow/final_picture.tcl flow/units_picture.tcl
 FLOW_COMMON = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(FLOW_OWN_STEPS),$(sort $(shell find flow -type f 2>/dev/null)))
 LAYOUT_SETTINGS = $(KIT_SETTINGS) --set TOOL="$(LAYOUT_TOOL_VERSION)"
 
@@ -164,6 +164,20 @@ view-%:
 final-picture: $(BUILD_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/final_picture.tcl > $(LOG_DIR)/6_picture.log 2>&1
 	@echo "picture: $(REPORTS_DIR)/6_final_layout.png"
+
+# Picture for the README: cells of the final layout coloured by unit over the macros
+# The picture needs the GUI, which ends with status 0 even on an error, so the log and the file are checked.
+.PHONY: readme-picture
+readme-picture: | $(REPORTS_DIR) $(LOG_DIR)
+	@test -s $(BUILD_DIR)/7_eco.def || { echo "readme-picture: no $(BUILD_DIR)/7_eco.def"; exit 1; }
+	@rm -f $(REPORTS_DIR)/layout_units.png
+	$(call step,units picture,layout_units,PICTURE_DEF=$(BUILD_DIR)/7_eco.def \
+	  PICTURE_FILE=$(REPORTS_DIR)/layout_units.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(PIN_CORES) openroad -no_splash -gui -exit flow/units_picture.tcl)
+	@if grep -q "ERROR" $(LOG_DIR)/layout_units.log || ! test -s $(REPORTS_DIR)/layout_units.png; then \
+	  grep "ERROR" $(LOG_DIR)/layout_units.log; echo "== units picture: not written"; exit 1; \
+	fi
+	@echo "   picture: $(REPORTS_DIR)/layout_units.png"
 
 # Constraints and taps of the placed design, before routing
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -234,10 +248,28 @@ util-check: $(BUILD_DIR)/2_1_floorplan.def $(LATEST_DEF)
 clock-check:
 	LAYOUT_SESSION='$(LAYOUT_SESSION)' $(PYTHON) scripts/clock_check.py --work $(CHECK_DIR)/clock
 
-# Bank read latency and the bank-to-lane paths
+# Bank read latency and the bank-to-lane paths of the final database, setup at SS and hold at FF
+# BANK_SPEF takes corner=file pairs (slow, fast), such as the sign-off's extraction, in place of the ECO's.
+BANK_NETLIST ?= $(BUILD_DIR)/7_eco.v
+BANK_SPEF ?=
 bank-report:
-	LAYOUT_SESSION='$(LAYOUT_SESSION)' $(PYTHON) scripts/bank_report.py --work $(CHECK_DIR)/bank \
+	LAYOUT_SESSION='$(LAYOUT_SESSION)' $(PYTHON) scripts/bank_report.py --netlist $(BANK_NETLIST) \
+	  --db $(BUILD_DIR)/7_eco.odb $(BANK_SPEF:%=--spef %) --work $(CHECK_DIR)/bank \
 	  --report $(REPORTS_DIR)/bank_report.txt
+
+# Bank read latency of any netlist, such as a synthesized one
+.PHONY: bank-latency
+bank-latency:
+	$(PYTHON) scripts/bank_report.py --latency-only --netlist $(BANK_NETLIST) --work $(CHECK_DIR)/bank_latency \
+	  --report $(REPORTS_DIR)/bank_latency.txt
+
+# Banks, lanes and crossbar registers of the final database, placed by query
+.PHONY: floorplan-report
+floorplan-report: | $(REPORTS_DIR) $(LOG_DIR)
+	@test -s $(BUILD_DIR)/7_eco.odb || { echo "floorplan-report: no $(BUILD_DIR)/7_eco.odb"; exit 1; }
+	$(call step,floorplan report,floorplan_report,CHECK_DB=$(BUILD_DIR)/7_eco.odb \
+	  CHECK_REPORT=$(REPORTS_DIR)/floorplan_report.txt $(call LAYOUT_SCRIPT,scripts/floorplan_report.tcl))
+	@echo "   report: $(REPORTS_DIR)/floorplan_report.txt"
 
 # Every check, each run even when one before it fails
 checks:
