@@ -103,7 +103,7 @@ cell-count: $(BUILD_DIR)/1_synth.v | $(REPORTS_DIR)
 # Layout stages, each on the database of the one before
 # Every file in flow/ that is no stage script is taken to be read by all stages.
 LAYOUT_STAGES := floorplan scan_swap tapcell pdn global_place scan_stitch place cts global_route detail_route finish eco views
-FLOW_OWN_STEPS := flow/gds.py flow/picture.tcl flow/final_picture.tcl
+FLOW_OWN_STEPS := flow/gds.py flow/picture.tcl flow/final_picture.tcl flow/views_arrival.tcl flow/views_lef.tcl
 FLOW_COMMON = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(FLOW_OWN_STEPS),$(sort $(shell find flow -type f 2>/dev/null)))
 LAYOUT_SETTINGS = $(KIT_SETTINGS) --set TOOL="$(LAYOUT_TOOL_VERSION)"
 
@@ -148,16 +148,60 @@ route: $(BUILD_DIR)/6_final.gds
 gds: $(BUILD_DIR)/6_final.gds
 eco-gds: $(BUILD_DIR)/7_eco.gds
 
-# Hand-off timing views, one corner a session
-.PHONY: views
-views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef | $(LOG_DIR)
-	@for corner in slow fast typical; do \
-	  $(MAKE) --no-print-directory view-$$corner || exit 1; \
-	done
+# Hand-off views of the ECO database
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+view_libs = $($(patsubst SS,SLOW,$(patsubst TT,TYPICAL,$(patsubst FF,FAST,$(1))))_LIB_FILES)
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef \
+    $(VIEWS_DIR)/$(DESIGN)_func_$(corner).sdc $(VIEWS_DIR)/$(DESIGN)_shift_$(corner).sdc)
 
-.PHONY: view-%
-view-%:
-	$(call step,views $*,6_views_$*,VIEW_CORNER=$* $(call LAYOUT_COMMAND,views))
+# Keep the arrivals and the model's constraints for the checks
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/arrival_$(corner).txt $(VIEWS_DIR)/model_$(corner).sdc)
+
+$(VIEWS_DIR):
+	@mkdir -p $@
+
+# Link the layout and netlist of the final database
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/7_eco.gds | $(VIEWS_DIR)
+	@ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/7_eco.v | $(VIEWS_DIR)
+	@ln -f $< $@ 2>/dev/null || cp $< $@
+
+# The kit has one set of extraction rules, so every corner gets the same parasitics.
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/7_eco.spef | $(VIEWS_DIR)
+	@ln -f $< $@ 2>/dev/null || cp $< $@
+
+# Abstract
+$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/7_eco.odb flow/views_lef.tcl | $(VIEWS_DIR) $(LOG_DIR)
+	$(call step,abstract,8_views_lef,$(call LAYOUT_SCRIPT,flow/views_lef.tcl))
+
+# Clock arrival at the port registers, one corner a session
+$(VIEWS_DIR)/arrival_%.txt: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.spef $(SDC_FILE) flow/views_arrival.tcl \
+  flow/clock_leads.tcl | $(VIEWS_DIR) $(LOG_DIR)
+	$(call step,arrival $*,8_views_arrival_$*,VIEW_CORNER=$* VIEW_LIB_FILES="$(call view_libs,$*)" \
+	  $(call LAYOUT_SCRIPT,flow/views_arrival.tcl))
+
+# Constraints that stand alone, and those of the timing model
+$(VIEWS_DIR)/$(DESIGN)_func_%.sdc $(VIEWS_DIR)/$(DESIGN)_shift_%.sdc $(VIEWS_DIR)/model_%.sdc: \
+  $(VIEWS_DIR)/arrival_%.txt scripts/handoff_sdc.py $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
+	@for mode in func shift; do \
+	  $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$$mode.sdc --arrival $< --database $(BUILD_DIR)/7_eco.odb \
+	    --out $(VIEWS_DIR)/$(DESIGN)_$${mode}_$*.sdc | grep -v '^handoff_sdc:   ' || exit 1; \
+	done
+	@$(PYTHON) scripts/handoff_sdc.py --sdc $(SDC_FUNC) --arrival $< --database $(BUILD_DIR)/7_eco.odb \
+	  --out $(VIEWS_DIR)/model_$*.sdc --no-driving-cell > /dev/null
+
+# Timing model, one corner a session
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/model_%.sdc $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.spef flow/views.tcl \
+  | $(LOG_DIR)
+	$(call step,timing model $*,8_views_model_$*,VIEW_CORNER=$* VIEW_LIB_FILES="$(call view_libs,$*)" \
+	  VIEW_SDC=$< $(call LAYOUT_SCRIPT,flow/views.tcl))
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@echo "== views: $(VIEWS_DIR)"
 
 # Routed layout picture
 .PHONY: final-picture
