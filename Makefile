@@ -203,6 +203,34 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/model_%.sdc $(BUILD_DIR)/7_eco.odb $(
 views: $(VIEW_FILES)
 	@echo "== views: $(VIEWS_DIR)"
 
+# Checks of the hand-off views, each run even when one before it fails
+# A folder of altered copies can be checked in place of the views (VIEWS_UNDER_CHECK=FOLDER).
+TIMER_SESSION = $(PIN_CORES) sta -no_init -no_splash -exit
+VIEWS_UNDER_CHECK ?= $(VIEWS_DIR)
+.PHONY: check-lef check-liberty check-sdc check-views
+check-lef: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/7_eco.def
+	$(PYTHON) scripts/check_lef.py --lef $(VIEWS_UNDER_CHECK)/$(DESIGN).lef --def $(BUILD_DIR)/7_eco.def
+
+check-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/model_$(corner).sdc)
+	@failed=""; for corner in $(VIEW_CORNERS); do \
+	  LAYOUT_SESSION='$(LAYOUT_SESSION)' $(PYTHON) scripts/check_liberty.py --corner $$corner \
+	    --lib $(VIEWS_UNDER_CHECK)/$(DESIGN)_$$corner.lib --sdc $(VIEWS_UNDER_CHECK)/model_$$corner.sdc --work $(CHECK_DIR)/views \
+	    || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== check-liberty failed at:$$failed"; exit 1; fi
+
+check-sdc: $(VIEWS_DIR)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_func_$(corner).sdc \
+  $(VIEWS_DIR)/$(DESIGN)_shift_$(corner).sdc)
+	TIMER_SESSION='$(TIMER_SESSION)' $(PYTHON) scripts/check_sdc.py --netlist $(VIEWS_DIR)/$(DESIGN).v \
+	  --design $(DESIGN) --work $(CHECK_DIR)/views --jobs $(THREADS) \
+	  $(foreach corner,$(VIEW_CORNERS),$(foreach mode,func shift,$(VIEWS_UNDER_CHECK)/$(DESIGN)_$(mode)_$(corner).sdc))
+
+check-views:
+	@failed=""; for check in check-lef check-liberty check-sdc; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== view checks failed:$$failed"; exit 1; fi
+
 # Routed layout picture
 .PHONY: final-picture
 final-picture: $(BUILD_DIR)/6_final.def
