@@ -184,13 +184,14 @@ $(VIEWS_DIR)/arrival_%.txt: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.spef $(SDC
 	  $(call LAYOUT_SCRIPT,flow/views_arrival.tcl))
 
 # Constraints that stand alone, and those of the timing model
+VIEW_DATABASE = $(patsubst $(CURDIR)/%,%,$(BUILD_DIR))/7_eco.odb
 $(VIEWS_DIR)/$(DESIGN)_func_%.sdc $(VIEWS_DIR)/$(DESIGN)_shift_%.sdc $(VIEWS_DIR)/model_%.sdc: \
   $(VIEWS_DIR)/arrival_%.txt scripts/handoff_sdc.py $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 	@for mode in func shift; do \
-	  $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$$mode.sdc --arrival $< --database $(BUILD_DIR)/7_eco.odb \
+	  $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$$mode.sdc --arrival $< --database $(VIEW_DATABASE) \
 	    --out $(VIEWS_DIR)/$(DESIGN)_$${mode}_$*.sdc | grep -v '^handoff_sdc:   ' || exit 1; \
 	done
-	@$(PYTHON) scripts/handoff_sdc.py --sdc $(SDC_FUNC) --arrival $< --database $(BUILD_DIR)/7_eco.odb \
+	@$(PYTHON) scripts/handoff_sdc.py --sdc $(SDC_FUNC) --arrival $< --database $(VIEW_DATABASE) \
 	  --out $(VIEWS_DIR)/model_$*.sdc --no-driving-cell > /dev/null
 
 # Timing model, one corner a session

@@ -43,13 +43,21 @@ foreach port [get_ports *] {
   dict set registers $name [dict keys $found]
 }
 
-# Read the mean of early and late arrival at every register
+# Read the early and late arrival of the rising edge at every register
+proc edge_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return ""
+}
+
 set latency {}
 dict for {pin_name pin} $sinks {
   foreach clock {clk ring_clk} {
-    set value [rise_latency $pin $clock]
-    if {$value ne ""} {
-      dict set latency $pin_name [list $clock $value]
+    set times [edge_arrival $pin $clock]
+    if {$times ne ""} {
+      dict set latency $pin_name [list $clock {*}$times]
       break
     }
   }
