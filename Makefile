@@ -244,13 +244,14 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "== checks failed:$$failed"; exit 1; fi
 
-# Routed design held to zero router markers and no negative slack, unless pending
+# Final database held to zero router markers and no negative slack, unless pending
+# The sign-off judges the ECO round's layout, so that is the one checked here.
 .PHONY: check-route
-check-route: $(BUILD_DIR)/6_final.def
+check-route: $(BUILD_DIR)/7_eco.def
 	$(PYTHON) scripts/check_route.py --build $(BUILD_DIR) --design $(DESIGN) --pending signoff/pending
 
-# Equivalence of a netlist with the RTL
-NETLIST ?= $(BUILD_DIR)/6_final.v
+# Equivalence of a netlist with the RTL, by default the one that the sign-off judges
+NETLIST ?= $(BUILD_DIR)/7_eco.v
 
 .PHONY: equiv
 equiv: $(BUILD_DIR)/1_synth.v $(NETLIST) | $(LOG_DIR)
@@ -262,9 +263,10 @@ equiv: $(BUILD_DIR)/1_synth.v $(NETLIST) | $(LOG_DIR)
 
 # Whole sign-off from an empty build: the flow to GDS with its ECO round, the sign-off command, then the project's own checks
 .PHONY: signoff
+# The ECO round extracts the layout itself here, so ECO_SPEF is cleared.
 signoff:
 	rm -rf $(BUILD_DIR)
-	@$(MAKE) --no-print-directory route eco-gds
+	@env -u ECO_SPEF $(MAKE) --no-print-directory route eco-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan check-route || status=1; \
@@ -273,14 +275,14 @@ signoff:
 # Continuous integration
 .PHONY: ci
 ci:
-	@echo "== ci: function checks, then the flow at full size through routing, $(THREADS) threads on cores $(CORES)"
+	@echo "== ci: function checks, then the flow at full size through the ECO round, $(THREADS) threads on cores $(CORES)"
 	@$(MAKE) --no-print-directory function
 	@$(MAKE) --no-print-directory place
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory check-floorplan
-	@$(MAKE) --no-print-directory route
+	@env -u ECO_SPEF $(MAKE) --no-print-directory route eco eco-gds
 	@$(MAKE) --no-print-directory check-route
-	@$(MAKE) --no-print-directory equiv
+	@$(MAKE) --no-print-directory equiv NETLIST=$(BUILD_DIR)/7_eco.v
 
 .PHONY: print-%
 print-%:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the routed design of the flow to zero router markers and no negative slack."""
+"""Hold the final layout of the flow to zero router markers and no negative slack."""
 
 import argparse
 import os
@@ -30,41 +30,47 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    finish_log = os.path.join(args.build, "logs", "6_finish.log")
-    drc_report = os.path.join(args.build, "reports", "5_2_route_drc.rpt")
+    # The ECO round's log holds the slack of the final layout. Its router only
+    # reroutes the nets that the round touched, so the first route's markers
+    # count as well.
+    final_log = os.path.join(args.build, "logs", "7_eco.log")
+    drc_reports = [os.path.join(args.build, "reports", name)
+                   for name in ("5_2_route_drc.rpt", "7_eco_route_drc.rpt")]
     failures = []
     keys = pending_keys(args.pending)
 
-    # Read the slacks of the finished layout
-    for path in (finish_log, drc_report):
+    # Read the slacks of the final layout
+    for path in [final_log] + drc_reports:
         if not os.path.exists(path):
             print(f"check_route: FAIL, {path} is missing")
             return 1
-    text = open(finish_log).read()
+    text = open(final_log).read()
     slacks = {}
     for kind in ("max", "min"):
         found = re.findall(rf"^worst slack {kind} (-?[0-9.]+|INF)$", text, re.MULTILINE)
         if not found:
-            print(f"check_route: FAIL, no 'worst slack {kind}' line in {finish_log}")
+            print(f"check_route: FAIL, no 'worst slack {kind}' line in {final_log}")
             return 1
         slacks[kind] = float(found[-1])
-    print(f"check_route: worst setup slack {slacks['max']:.2f} ps, worst hold slack {slacks['min']:.2f} ps")
+    print(f"check_route: {final_log}: worst setup slack {slacks['max']:.2f} ps, "
+          f"worst hold slack {slacks['min']:.2f} ps")
 
     # Count the router's markers by type and layer
     markers = {}
-    current = None
-    for line in open(drc_report):
-        match = re.match(r"violation type: (.+)", line.strip())
-        if match:
-            current = match.group(1)
-            continue
-        match = re.search(r"on Layer (\S+)", line)
-        if match and current:
-            name = f"{current} on {match.group(1)}"
-            markers[name] = markers.get(name, 0) + 1
-            current = None
+    for drc_report in drc_reports:
+        current = None
+        for line in open(drc_report):
+            match = re.match(r"violation type: (.+)", line.strip())
+            if match:
+                current = match.group(1)
+                continue
+            match = re.search(r"on Layer (\S+)", line)
+            if match and current:
+                name = f"{current} on {match.group(1)} ({os.path.basename(drc_report)})"
+                markers[name] = markers.get(name, 0) + 1
+                current = None
     total = sum(markers.values())
-    print(f"check_route: {total} router markers")
+    print(f"check_route: {total} router markers in {', '.join(os.path.basename(path) for path in drc_reports)}")
     for name, count in sorted(markers.items(), key=lambda item: -item[1])[:10]:
         print(f"check_route:   {count:8d}  {name}")
 

@@ -75,8 +75,8 @@ def spread(values):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--db", help="database with a clock tree (default the latest of 6_final.odb, 5_2_route.odb "
-                                     "and 4_cts.odb)")
+    parser.add_argument("--db", help="database with a clock tree (default the latest of 7_eco.odb, 6_final.odb, "
+                                     "5_2_route.odb and 4_cts.odb)")
     parser.add_argument("--parasitics", choices=("placement", "extract"),
                         help="wire model (default extract on a routed database, else placement)")
     parser.add_argument("--work", required=True, help="folder for each session's figures and log")
@@ -99,12 +99,12 @@ def main():
     build = os.environ.get("BUILD_DIR", "build/mancos_tm")
     database = args.db
     if database is None:
-        for name in ("6_final.odb", "5_2_route.odb", "4_cts.odb"):
+        for name in ("7_eco.odb", "6_final.odb", "5_2_route.odb", "4_cts.odb"):
             if os.path.isfile(os.path.join(build, name)):
                 database = os.path.join(build, name)
                 break
         else:
-            return fail(f"no clock tree yet: no 6_final.odb, 5_2_route.odb or 4_cts.odb in {build}")
+            return fail(f"no clock tree yet: no 7_eco.odb, 6_final.odb, 5_2_route.odb or 4_cts.odb in {build}")
     routed = os.path.basename(database).startswith(("5_2", "6_", "7_"))
     parasitics = args.parasitics or ("extract" if routed else "placement")
     modes = args.modes.split(",")
