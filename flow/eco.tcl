@@ -9,6 +9,15 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Read one extraction into every corner
+# The kit has one set of extraction rules. Each corner reads the file by name,
+# so that hold at the fast corner is timed on it as the sign-off times it.
+proc read_spef_corners {file} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}
+
 # Read the parasitics to repair by
 # ECO_SPEF lists CORNER=FILE pairs of sign-off's extraction, one per corner of
 # this session. Without it the layout is extracted here.
@@ -20,7 +29,7 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
 } else {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/7_eco_before.spef
-  read_spef $::env(BUILD_DIR)/7_eco_before.spef
+  read_spef_corners $::env(BUILD_DIR)/7_eco_before.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -136,7 +145,7 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(BUILD_DIR)/7_eco.v
 # Report
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/7_eco.spef
-read_spef $::env(BUILD_DIR)/7_eco.spef
+read_spef_corners $::env(BUILD_DIR)/7_eco.spef
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
