@@ -80,3 +80,12 @@ every run that decided something.
      - 
      - 0
      - 19,302
+   * - r08 (:doc:`r08_clock_tree`)
+     - 8eec332 + tree change, not kept
+     - ECO, partial sign-off
+     - +0.15 (flow)
+     - 0
+     - +4.42 (flow)
+     - 
+     - 0
+     - 19,384
