@@ -88,4 +88,4 @@ every run that decided something.
      - +4.42 (flow)
      - 
      - 0
-     - 19,384
+     - 19,381
