@@ -72,6 +72,37 @@ The workload figure is 0.9910 candidates per lane-cycle at LANES = 2 (613,672
 candidates scored by 2 lanes in 309,607 scoring cycles), against 0.9932 with one
 lane.
 
+Mutants
+~~~~~~~
+
+The mutant check at LANES = 2 (``signoff run --only
+lock,design,bench,coverage,mutants``) passes: 16 of 16 bench items, line and
+branch coverage, and both mutant draws. Three mutants survive, and each was
+traced by reading the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+   * - ``u_cfg.u_sync_ring_reset`` stage 1 stuck at 0
+     - The core never sees a ring reset; it changes only the outcome of a ring
+       request that meets a ring reset, which the interface leaves free (as in
+       r04).
+   * - Bit 9 of the reset value of the SCORING_CYCLES counter's upper word
+     - The counter is cleared at every segment close, and it is read only
+       through its snapshot at scoring end, which always follows a close. A
+       changed reset value is therefore never seen. A changed clear value is
+       seen: with the counter's clear value raised by 131,072 in a scratch copy,
+       test=workload fails with 0.5367 candidates per lane-cycle.
+   * - ``u_dispatch.sample_valid`` reset to 1
+     - The spurious write that follows reset sets the page registers of one
+       position, and the first track start clears them before any lane takes a
+       track.
+
+None of the three can be caught by a test at the ports, so the bench was not
+changed for them.
+
 Cell counts and LANES
 ---------------------
 
