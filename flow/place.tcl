@@ -11,6 +11,21 @@ set block [ord::get_db_block]
 # and scan_en, which has its own tree, are left out.
 buffer_ports -inputs -outputs
 
+# Keep the port buffers through repair
+# Setup repair took the buffer of its_tvalid out again to gain a few ps, and the
+# sign-off fails a port that meets logic directly. The port nets are held, and
+# the buffers stay free to be sized.
+set port_nets {}
+foreach port [$block getBTerms] {
+  if {[lsearch -exact {clk ring_clk scan_en} [$port getName]] >= 0 || [$port getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$port getNet]
+  $net setDoNotTouch 1
+  lappend port_nets $net
+}
+puts "place: [llength $port_nets] port nets held"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -25,6 +40,21 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+
+# Check that every held port that is read or driven still meets one buffer
+set unbuffered {}
+foreach net $port_nets {
+  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  if {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]} {
+    lappend unbuffered [$net getName]
+  }
+}
+if {[llength $unbuffered]} {
+  error "place: [llength $unbuffered] ports without a buffer, such as [lrange $unbuffered 0 4]"
+}
 
 # Report
 estimate_parasitics -placement
