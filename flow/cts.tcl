@@ -515,7 +515,7 @@ proc leaf_order {leaves x y} {
       }
       lassign [lindex $sinks $nearest] inst x y
       set sinks [lreplace $sinks $nearest $nearest]
-      lappend order [list $inst $x $y]
+      lappend order [list $inst $x $y [lindex $leaf 0]]
     }
   }
   return [list $order $over]
@@ -572,16 +572,52 @@ for {set index 0} {$index < $chain_count} {incr index} {
 # each ps over it is priced as 10 um of scan wire.
 set link_skew_bound 4.0
 set link_skew_price 10.0
+
+# Keep the ends of a chain near the mean clock arrival
+# The first and last flop of a chain sit on port paths, which the sign-off
+# holds within 5% of the period (35 ps) of the mean arrival at every corner. A
+# flop of a late gated branch there missed by 21 ps at SS, so each end takes the
+# nearest flop of its chain within 15 ps at FF, which keeps about 16 ps at SS.
+set end_bound 15.0
+proc chain_ends {flops mean} {
+  foreach end {0 end} {
+    set index [expr {$end eq "end" ? [llength $flops] - 1 : 0}]
+    set step [expr {$end eq "end" ? -1 : 1}]
+    set found -1
+    for {set k $index} {$k >= 0 && $k < [llength $flops]} {incr k $step} {
+      if {abs([lindex $flops $k 3] - $mean) <= $::end_bound} {
+        set found $k
+        break
+      }
+    }
+    if {$found < 0} {
+      error "cts: no flop of a chain lies within $::end_bound ps of the mean arrival"
+    }
+    set flop [lindex $flops $found]
+    set flops [lreplace $flops $found $found]
+    if {$end eq "end"} {
+      lappend flops $flop
+    } else {
+      set flops [linsert $flops 0 $flop]
+    }
+  }
+  return $flops
+}
 set chains {}
 foreach port $by_size {
   lassign [dict get $domains $port] count leaves
   lassign [leaf_order $leaves $start_x $start_y] order over
   set share [dict get $shares $port]
   puts "cts: $port walk has $over of [llength $leaves] leaf steps over $link_skew_bound ps of hold skew"
+  set mean 0.0
+  foreach flop $order {
+    set mean [expr {$mean + [lindex $flop 3] / $count}]
+  }
+  dict set means $port $mean
   for {set part 0} {$part < $share} {incr part} {
     set first [expr {$part * $count / $share}]
     set last [expr {($part + 1) * $count / $share - 1}]
-    lappend chains [list $port [lrange $order $first $last]]
+    lappend chains [list $port [chain_ends [lrange $order $first $last] $mean]]
   }
 }
 
@@ -632,7 +668,9 @@ foreach chain $chains {
     $scan_out disconnect
     $scan_out connect $previous
   }
-  puts [format "cts: chain %2d on %-8s %5d flops, %7.0f um between stages" $index $port $position $length]
+  set ends [list [expr {[lindex $flops 0 3] - [dict get $means $port]}] [expr {[lindex $flops end 3] - [dict get $means $port]}]]
+  puts [format "cts: chain %2d on %-8s %5d flops, %7.0f um between stages, ends %+.1f and %+.1f ps off the mean" \
+    $index $port $position $length {*}$ends]
   incr index
 }
 close $report
