@@ -89,3 +89,30 @@ every run that decided something.
      - 
      - 0
      - 19,381
+   * - r09 (:doc:`r09_rtl_freeze`)
+     - 0c0221e
+     - synthesis, function checks, LANES 1 and 2
+     - 0 and +1 (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 15,017 at LANES = 2
+   * - r10 (:doc:`r10_lanes2_layout`)
+     - 32a70f5 (whole sign-off); 8b612b2
+     - whole sign-off of r07, stopped; ECO at LANES = 2, partial sign-off
+     - +0.03 (flow), +4.7 (sign-off)
+     - 0
+     - +7.98 (flow), +9.4 (sign-off)
+     - 0 (global route)
+     - 0
+     - 21,208
+   * - r11 (:doc:`r11_clock_leads`)
+     - 5f770db + tree change, not kept
+     - ECO
+     - +0.93 (flow)
+     - 0
+     - +6.44 (flow)
+     - 
+     - 0
+     - 20,960
