@@ -106,8 +106,8 @@ changed for them.
 Cell counts and LANES
 ---------------------
 
-Cells by unit from ``make cell-count`` (gatesyn netlists, same script for each
-column):
+Cells by unit from ``make cell-count`` (synthesized netlists, same script for
+each column):
 
 .. list-table::
    :header-rows: 1

@@ -67,12 +67,9 @@ means cuts until each region was at most 60 um across), with each copy placed
 amid its region. This split 109 gates into 556. It took the register skew at
 FF from 98.7 to 60.5 ps and the hold buffers from 17,191 to 10,396, and
 together with the delays and relays it passed ``make clock-check``. The routed
-netlist was then not proven equal to the RTL:
-
-.. code-block:: text
-
-   diagnosis: 17688 registers have no partner
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+netlist was then not proven equal to the RTL: the proof ended without an answer,
+with 17,688 registers that it could not pair with the RTL's (excerpt in
+``tools/logs/r11_equiv.txt``).
 
 The netlist of 5f770db and that of the run without copies are both proven
 equal (exit 0), so the copies were taken out again, and this second attempt at
