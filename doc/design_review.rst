@@ -89,14 +89,14 @@ First review
      - FF hold at the macro write-data pins.
      - minor
      - Macro clocks 40 to 60 ps ahead of the registers that drive them.
-     - signoff hold at FF (r05, pass); ``make clock-check`` (r06: 37 of 39
-       macros in the window, ITS stores 0 and 1 at 37.6 and 37.9 ps; open)
+     - signoff hold at FF (r05, r12, pass); ``make clock-check`` (three
+       attempts, r06, r08 and r11; open, see C6)
    * - R12
      - Non-lane logic is nearer 45,000 cells, so LANES = 5 lands near 100,000.
      - minor
      - Cell budget per unit; centre band drawn for 4 or 5 lanes.
-     - first synthesis cell count (r01); LANES set to 1, open against 88,000
-       cells
+     - cell counts by unit (r01, r09); LANES = 2 at 101,100 cells, open
+       against 88,000 cells
    * - R13
      - A 13-bit TPC index wraps past 8,192 tracks.
      - minor
@@ -259,3 +259,74 @@ pass logic.
      - every bench run (assertion); trailer and SCORING_PASSES checked against
        the bounds in every test
 
+
+Closure findings
+----------------
+
+These came from the whole sign-off runs, the layouts and the cell counts
+before release, and each names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Registers behind a clock gate repeated the gate's enable in their own
+       logic, so each became a flip-flop and a multiplexer (7 to 16% of the
+       cells).
+     - serious
+     - The implied enables, constant record bits and duplicate registers were
+       removed.
+     - r09 (cells by unit before and after, proof of the synthesized netlist,
+       bench, coverage, mutants, four-state run)
+   * - C2
+     - The cell count set LANES below its range of 2 to 6.
+     - serious
+     - LANES = 2 at 101,100 cells, within what the sign-off fits; the outline
+       was derived again at 56%. The locked die-area goal is that of
+       LANES = 1 and stays open.
+     - r09; signoff/pending (die_area_um2)
+   * - C3
+     - A full segment dropped most candidates, so the match stream was not
+       best first over every pair under the cut.
+     - serious
+     - Scoring passes over key intervals with store compaction (third review).
+     - test=full, test=shared, test=boundary, test=pass_reset, test=overflow
+   * - C4
+     - Setup repair took out the buffer of its_tvalid, and the sign-off's
+       electrical check failed a port that meets logic directly.
+     - serious
+     - The port nets are held through repair, and placement stops if a read or
+       driven port has lost its buffer.
+     - r10 (electrical passes; the check stops placement on 14 ports without
+       the hold); r12 electrical
+   * - C5
+     - A scan chain ended on a flop of a late gated branch, 21 ps beyond the
+       sign-off's port skew at SS.
+     - serious
+     - Each chain starts and ends on flops within 15 ps of the mean arrival.
+     - r10 (chain ends -8.5 to +11.5 ps); r12 clocks
+   * - C6
+     - Some macro clocks lead their input registers by less than 40 ps at FF.
+     - minor
+     - Three attempts (r06, r08, r11) at taps, relays, register delays and the
+       tree's buffers; none left every macro in the window.
+     - make clock-check; open, signoff/pending (clock_lead)
+   * - C7
+     - Register skew (150 ps at SS) and hold buffers (about 17,000) grew at
+       LANES = 2, mostly from late crossbar pair gates whose branches the tree
+       builder routes down the bank channels and back.
+     - minor
+     - Copying wide gates by region halved both but could not be proven equal
+       to the RTL, so it was not kept (r11).
+     - r11; the hold and setup checks of r12 pass with the buffers in place
+   * - C8
+     - CI proved 6_final equal to the RTL while the sign-off judges 7_eco.
+     - minor
+     - CI runs the ECO round and proves 7_eco.v; check-route reads 7_eco.
+     - make ci (20 minutes at 8b612b2, pass)
