@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow or of a sign-off group. Slack figures are at the
-SS corner with 5% OCV and the specification's uncertainty. A record follows for
-every run that decided something.
+Each row is one run of the flow or of a sign-off group. Setup figures are at the
+SS corner and hold figures the worst of SS and FF, with 5% OCV and the
+specification's uncertainty. A record follows for every run that decided
+something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r12,
+written by ``make signoff SIGNOFF_FLAGS=--record``.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +118,12 @@ every run that decided something.
      - 
      - 0
      - 20,960
+   * - r12 (:doc:`r12_release`)
+     - 9f56516
+     - GDS, whole sign-off, views, release run
+     - +3.83 (flow), +4.3 (sign-off)
+     - 0
+     - +9.81 (flow), +9.7 (sign-off)
+     - 0
+     - 0
+     - 20,668
