@@ -345,11 +345,16 @@ floorplan-report: | $(REPORTS_DIR) $(LOG_DIR)
 	  CHECK_REPORT=$(REPORTS_DIR)/floorplan_report.txt $(call LAYOUT_SCRIPT,scripts/floorplan_report.tcl))
 	@echo "   report: $(REPORTS_DIR)/floorplan_report.txt"
 
-# Every check, each run even when one before it fails
+# Every project check, each run even when one before it fails; each verdict is
+# printed and written to $(CHECK_DIR)/verdicts.txt, and any failure fails the target.
+PROJECT_CHECKS ?= scan-check xcheck vt-check util-check clock-check bank-report check-floorplan check-route
 checks:
-	@failed=""; for check in scan-check xcheck vt-check util-check clock-check bank-report; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	@mkdir -p $(CHECK_DIR); : > $(CHECK_DIR)/verdicts.txt; failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then verdict=pass; else verdict=FAIL; failed="$$failed $$check"; fi; \
+	  echo "$$check $$verdict" >> $(CHECK_DIR)/verdicts.txt; \
 	done; \
+	echo "== project checks ($(CHECK_DIR)/verdicts.txt):"; sed 's/^/   /' $(CHECK_DIR)/verdicts.txt; \
 	if [ -n "$$failed" ]; then echo "== checks failed:$$failed"; exit 1; fi
 
 # Final database held to zero router markers and no negative slack, unless pending
@@ -369,7 +374,8 @@ equiv: $(BUILD_DIR)/1_synth.v $(NETLIST) | $(LOG_DIR)
 	$(call step,equiv,equiv,$(EQUIV_COMMAND))
 	@$(EQUIV_VERDICT) $(LOG_DIR)/equiv.log
 
-# Whole sign-off from an empty build: the flow to GDS with its ECO round, the sign-off command, then the project's own checks
+# Whole sign-off from an empty build: the flow to GDS with its ECO round, the sign-off command, then
+# every project check, run even when the sign-off or another check fails; any failure fails the target
 .PHONY: signoff
 # The ECO round extracts the layout itself here, so ECO_SPEF is cleared.
 signoff:
@@ -377,7 +383,7 @@ signoff:
 	@env -u ECO_SPEF $(MAKE) --no-print-directory route eco-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-floorplan check-route || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # Continuous integration

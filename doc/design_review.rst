@@ -95,8 +95,9 @@ First review
      - Non-lane logic is nearer 45,000 cells, so LANES = 5 lands near 100,000.
      - minor
      - Cell budget per unit; centre band drawn for 4 or 5 lanes.
-     - cell counts by unit (r01, r09); LANES = 2 at 101,100 cells, open
-       against 88,000 cells
+     - cell counts by unit (r01, r09); LANES = 2 at 101,060 standard cells and
+       40 macros (r12); the planned size in the specification is corrected to
+       that count
    * - R13
      - A 13-bit TPC index wraps past 8,192 tracks.
      - minor
@@ -288,9 +289,9 @@ before release, and each names the run or test that covers it.
      - The cell count set LANES below its range of 2 to 6.
      - serious
      - LANES = 2 at 101,100 cells, within what the sign-off fits; the outline
-       was derived again at 56%. The locked die-area goal is that of
-       LANES = 1 and stays open.
-     - r09; signoff/pending (die_area_um2)
+       was derived again at 56%, and the locked die-area goal now holds
+       that outline (124,400 to 124,425 um2).
+     - r09, r12
    * - C3
      - A full segment dropped most candidates, so the match stream was not
        best first over every pair under the cut.

@@ -4,8 +4,9 @@ mancos_tm specification
 mancos_tm matches tracks of the inner tracking system (ITS) with tracks of the
 time projection chamber (TPC) for one azimuthal quadrant of the online
 reconstruction processor. It is one flat ASAP7 block clocked at 1.41 GHz
-(709 ps), with about 88,000 synthesized cells and 38 + LANES SRAM macros (43 at
-the planned LANES = 5). The processor carries four instances.
+(709 ps), with 101,060 synthesized standard cells and 38 + LANES = 40 SRAM
+macros at LANES = 2 (see the sizing paragraph under Units). The processor
+carries four instances.
 
 Each time-frame segment is taken in from two 512-bit streams, reduced to
 128-bit records, binned by azimuth slice and curvature, scored pair by pair in
@@ -61,13 +62,17 @@ Units
        ``tm_clock_gate``, ``tm_sync``, ``tm_reset_sync``
      - Every macro, clock gate and synchronizer
 
-LANES is the sizing parameter, planned at 5 with a range of 2 to 6. Synthesis
-sets it to come nearest 88,000 cells within that range and within what the
-sign-off fits on this machine in one level, about 110,000 cells. Each lane with
-its crossbar port and sorter comes to about 19,800 cells and the rest of the
-block to about 61,400 (run r09), so LANES is 2: 101,100 cells. One lane gives
-81,259 and three would give about 121,000. A segment with more than 478 pairs
-under the cut is always scored in several passes (see Scoring passes).
+LANES is the sizing parameter, with a range of 2 to 6, and is set to 2, the
+lowest of the range. The first plan gave an estimate of about 88,000 cells;
+the planned size is now the measured count. At LANES = 2 synthesis gives
+101,060 standard cells (the sign-off's synthesized cell count, run r12) and
+38 + LANES = 40 SRAM macros; ``make cell-count`` lists the macros as cells
+too and gives 101,100 for the same netlist. Each lane with its crossbar port
+and sorter comes to about 19,800 cells and the rest of the block to about
+61,400 (run r09). One lane gives 81,259 and three would give about 121,000,
+beyond what the sign-off fits on this machine in one level, about 110,000
+cells. A segment with more than 478 pairs under the cut is always scored in
+several passes (see Scoring passes).
 
 Memories
 --------

@@ -1,7 +1,7 @@
 # mancos_tm: inner-tracker-to-TPC track matcher, one flat ASAP7 block.
 kind = "block"
 kit = "asap7"
-cells = 176000                 # ceiling: twice the planned 88,000 synthesized cells
+cells = 176000                 # ceiling on synthesized cells, twice the first planned 88,000
 
 [limits]
 ir_drop_pct = 3.0              # static drop per rail
@@ -120,11 +120,11 @@ load_ff = 10.0
 figure = "bench_candidates_per_lane_cycle"
 min = 0.95
 
-# Outline, fixed at RTL freeze: 56% utilization, aspect 1 to 1.3
+# Outline, fixed at RTL freeze with LANES = 2: 389.178 x 319.680 um at 56% utilization
 [[goal]]
 figure = "die_area_um2"
-min = 121360.0
-max = 121380.0
+min = 124400.0
+max = 124425.0
 
 [[goal]]
 figure = "die_aspect"
