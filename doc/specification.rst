@@ -406,13 +406,13 @@ Crossbar and bank latency
      - lane core, centre band
    * - 1
      - request at the bank group, driving the macro pins
-     - edge of the bank row
+     - outer edge of the bank row, at the address pins
    * - 2
      - macro samples the address
      - bank
    * - 3
      - group response, 8:1 for each lane
-     - edge of the bank row
+     - inner edge of the bank row, at the read pins
    * - 4
      - centre response, 4:1 for each lane
      - centre band
@@ -507,14 +507,50 @@ measured cell area. At LANES = 2 the netlist has 16,087 um2 of cells and
      - 2 ITS macros (west end) and banks 16 to 31
    * - South band
      - 20 um
-     - ring node, configuration, reset synchronizers, scan pins
+     - ring node, configuration, reset synchronizers, scan pins, request
+       registers and macro clock gates of bank groups 2 and 3
 
-In each bank row the macros stand in facing pairs, one R0 and one MY, so that
-their pin edges share an 8 um channel. Nine pairs take 9 x (2 x 16.72 + 8) =
-373 um of the width. The channel holds the write data register and clock gates
-of its two banks. The groups sit at the row's quarter points, next to the centre
-band. M5 to M7 over the rows carry the crossbar. Slices run in order along each
-row, so neighbouring slices are neighbouring banks.
+In each bank row the macros stand in facing pairs, so that their pin edges share
+an 8 um channel. Nine pairs take 9 x (2 x 16.72 + 8) = 373 um of the width. The
+channel holds the write data register and clock gates of its two banks. Slices
+run in order along each row, so neighbouring slices are neighbouring banks.
+
+A macro's pin edge carries its read data in the lower 37 um, its write data in
+the middle and its address, enables and clock in the top 6 um. Both rows face
+their read data to the centre band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Pair (west, east)
+     - Read pins
+     - Address, enable and clock pins
+   * - North
+     - MY, R0
+     - south side, facing the centre band
+     - north side, facing the north band
+   * - South
+     - R180, MX (mirrored about the x axis)
+     - north side, facing the centre band
+     - south side, facing the south band
+
+The crossbar registers follow the pin sides. The request registers of each group
+(edge 1) sit at the outer edge of its row, by the 80 address and enable pins, and
+the group response registers (edge 3) at the inner edge, by the 1,008 read pins,
+so every group returns its data into the centre band. The centre response and
+lane input registers (edges 4 and 5) stay in the centre band between the two
+rows. The request path from the centre band crosses the row once to the outer
+band in a cycle of its own, and each macro clock gate stands by its clock pin in
+the outer band, next to the request registers that the macro must lead. The ITS
+stores at the west end of each row turn with their row. M5 to M7 over the rows
+carry the crossbar.
+
+The macros' supply pins on M4 turn with them, and the grid's stacks from M8 are
+placed on the pins as they lie. The halos and the blockages at the channel
+mouths are the same at both ends of a channel, so they do not change with the
+flip. A mirrored macro is placed so that its pins lie on the M4 tracks, which
+puts the south row 24 nm above the 2.16 um grid of the north row.
 
 Port budgets
 ------------
