@@ -331,3 +331,95 @@ before release, and each names the run or test that covers it.
      - minor
      - CI runs the ECO round and proves 7_eco.v; check-route reads 7_eco.
      - make ci (20 minutes at 8b612b2, pass)
+
+Floorplan review
+----------------
+
+The south bank row mirrored about the x axis went through a review of its own,
+with only the requirements and the changed specification page at hand. Its
+findings and what was done with each follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The channel was said to hold the banks' clock gates while the new text
+       put each macro clock gate in the outer band, and the lead was stated
+       against the request registers only. A flipped bank's write data
+       register sits a few um from its pins on another branch than the macro
+       clock, so a late macro clock would miss hold at FF.
+     - serious
+     - The channel holds the write data register and its gate. The macro
+       clock pin's buffer stands at the pin and the macro gate hangs on the
+       register tree for its lead, and every register that drives a macro
+       input, request and write data alike, must be led by 40 to 60 ps at FF.
+     - not yet run: make clock-check and the sign-off's hold at FF on the
+       layout with the flipped row
+   * - F2
+     - The write path to the south row was not planned. Binning in the north
+       band writes banks 16 to 31, whose address pins now face the south band
+       about 250 um away, and nothing said whether address and write data
+       load in the same cycle.
+     - serious
+     - The page states that the crossbar's write register loads the
+       addressed bank's request registers and its pair's write data register
+       in one cycle, so both arrive together, and that for the south row this
+       path crosses the row.
+     - not yet run: the sign-off's setup at SS on the layout with the flipped
+       row; every bench run writes every bank
+   * - F3
+     - The band table named no request registers or clock gates in the north
+       band, and none for the ITS stores.
+     - minor
+     - Both outer bands list the request registers and macro gates of their
+       groups and ITS stores. The ITS read latency is set in the RTL and does
+       not change with the pin side, so it is not restated.
+     - this page
+   * - F4
+     - A group has 1,024 read pins, not 1,008, and the 80 request pins leave
+       the clock out.
+     - minor
+     - 1,008 counts the 126 record bits that are read from each of 8 banks,
+       and the page now says so, with the clock not counted in the 80.
+     - this page
+   * - F5
+     - The band heights added to 310 um against a core of 317.52 um, and no
+       halo or channel blockage had a size.
+     - minor
+     - The table gives the bands as laid out (31.6, 84, 97.4, 84 and
+       20.5 um), with the 92 um floor of the centre band, the 1.08 um halos
+       and the 4.32 um kept free at each channel mouth.
+     - check-floorplan (halos and keep-outs)
+   * - F6
+     - No crossbar edge had a length budget.
+     - minor
+     - Not changed. Every segment's slack and routed length are measured
+       from the layout.
+     - not yet run: make bank-report on the layout with the flipped row
+   * - F7
+     - The latency is counted from the registered grant, while allocation
+       takes a cycle before it.
+     - minor
+     - Not changed by this review. The bound of seven cycles is measured from
+       the grant register (edge 0) to the lane input register (edge 5).
+     - make bank-report (latency from every bank to every lane)
+   * - F8
+     - The 24 nm shift of the flipped row could not be checked, and with M4
+       and M8 both horizontal the flipped row needs M8 straps of its own
+       offset.
+     - minor
+     - The page derives the 24 nm from the M4 track grid and gives the strap
+       offsets of both rows (48 and 240 nm).
+     - the grid stage's connectivity check; check-floorplan (macro grid)
+   * - F9
+     - The macro power figure did not add up (36 x 8 + 4 x 6 = 312 mW, not
+       about 330).
+     - minor
+     - Corrected to 312 mW.
+     - this page

@@ -13,8 +13,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap pitch
-# The grid carries about 330 mW of macros (8 mW per 256x128 macro, 6 mW per
-# smaller one) and about 200 mW of logic, so 0.76 A at 0.70 V against 21 mV (3%).
+# The grid carries up to 312 mW of macros (8 mW per 256x128 macro, 6 mW per
+# smaller one) and about 200 mW of logic, so 0.73 A at 0.70 V against 21 mV (3%).
 # On average the block takes under 1% of it:
 #   rails: 0.29 A of logic over 62,000 um2 of rows gives 2.5 uA per um of each
 #     VDD rail (one every 0.54 um). M1 and M2 together are 28 ohm/um, so with a
