@@ -324,12 +324,16 @@ clock-check:
 
 # Bank read latency and the bank-to-lane paths of the final database, setup at SS and hold at FF
 # BANK_SPEF takes corner=file pairs (slow, fast), such as the sign-off's extraction, in place of the ECO's.
+# BANK_ESTIMATE=place or tree times an earlier database (BANK_DB, BANK_NETLIST) by estimated wires.
 BANK_NETLIST ?= $(BUILD_DIR)/7_eco.v
+BANK_DB ?= $(BUILD_DIR)/7_eco.odb
 BANK_SPEF ?=
+BANK_ESTIMATE ?=
+BANK_REPORT ?= $(REPORTS_DIR)/bank_report.txt
 bank-report:
 	LAYOUT_SESSION='$(LAYOUT_SESSION)' $(PYTHON) scripts/bank_report.py --netlist $(BANK_NETLIST) \
-	  --db $(BUILD_DIR)/7_eco.odb $(BANK_SPEF:%=--spef %) --work $(CHECK_DIR)/bank \
-	  --report $(REPORTS_DIR)/bank_report.txt
+	  --db $(BANK_DB) $(BANK_SPEF:%=--spef %) $(BANK_ESTIMATE:%=--estimate %) --work $(CHECK_DIR)/bank \
+	  --report $(BANK_REPORT)
 
 # Bank read latency of any netlist, such as a synthesized one
 .PHONY: bank-latency

@@ -221,6 +221,9 @@ def main():
     parser.add_argument("--db", default=os.path.join(build, "7_eco.odb"))
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
                         help="parasitics of a corner (slow, fast); default the ECO's extraction for both")
+    parser.add_argument("--estimate", choices=["place", "tree"],
+                        help="time a database before routing by wires estimated from placement, with ideal "
+                             "clocks (place) or the built tree (tree), in place of extracted parasitics")
     parser.add_argument("--latency-only", action="store_true", help="count the latency of the netlist, no timing")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
@@ -245,12 +248,17 @@ def main():
         if corner not in corners or not path:
             return fail(f"--spef {pair}: give slow=FILE or fast=FILE")
         parasitics[corner] = path
+    if args.estimate:
+        if args.spef:
+            return fail("give either --spef or --estimate")
+        parasitics = {corner: f"estimate:{args.estimate}" for corner in corners}
     session = os.environ.get("LAYOUT_SESSION", "").strip()
     needed = [args.netlist] + lefs
     if not args.latency_only:
         if not session:
             return fail("LAYOUT_SESSION is not set; run through make bank-report")
-        needed += [args.db, args.sdc, args.script] + list(parasitics.values()) + corners["slow"] + corners["fast"]
+        needed += [args.db, args.sdc, args.script] + corners["slow"] + corners["fast"]
+        needed += [path for path in parasitics.values() if not path.startswith("estimate:")]
     missing = [path for path in needed if not os.path.isfile(path)]
     if missing or not lefs or (not args.latency_only and not all(corners.values())):
         return fail(f"missing {', '.join(missing) or 'SC_LEF, ADDITIONAL_LEFS, SLOW_LIB_FILES or FAST_LIB_FILES'}")
@@ -438,8 +446,10 @@ def main():
         hold_worst = min(complete, key=lambda key: min(complete[key]["hold"]))
         slack, label = min(complete[hold_worst]["hold"])
         print(f"bank-report: least hold slack {slack:.1f} ps, bank {hold_worst[0]} edges {label}")
+        # Hold is repaired only once the tree is built, so placement is judged on setup
+        judge_hold = args.estimate != "place"
         negative = [key for key, entry in complete.items()
-                    if min(entry["setup"])[0] < 0 or min(entry["hold"])[0] < 0]
+                    if min(entry["setup"])[0] < 0 or (judge_hold and min(entry["hold"])[0] < 0)]
         if negative:
             failures.append(f"negative slack on the paths of {len(negative)} banks, first bank {negative[0][0]}")
 

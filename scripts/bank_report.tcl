@@ -5,9 +5,21 @@ foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CHECK_DB)
-set ::clock_tree_built 1
+
+# Take extracted parasitics, or estimate wires before routing
+# Before the tree is built the clocks stay ideal, as in placement.
+set estimate [regexp {^estimate:(\w+)$} $::env(CHECK_SPEF) -> stage]
+set ::clock_tree_built [expr {!$estimate || $stage eq "tree"}]
 read_sdc $::env(CHECK_SDC)
-read_spef $::env(CHECK_SPEF)
+if {$estimate} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$stage eq "tree"} {
+    set_wire_rc -clock -layer M5
+  }
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(CHECK_SPEF)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
