@@ -21,15 +21,31 @@ proc read_spef_corners {file} {
 # Read the parasitics to repair by
 # ECO_SPEF lists CORNER=FILE pairs of sign-off's extraction, one per corner of
 # this session. Without it the layout is extracted here.
+set corner_spef {}
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   foreach pair $::env(ECO_SPEF) {
     lassign [split $pair =] corner file
     read_spef -corner $corner $file
+    dict set corner_spef $corner $file
   }
 } else {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/7_eco_before.spef
   read_spef_corners $::env(BUILD_DIR)/7_eco_before.spef
+  foreach corner {slow fast} {
+    dict set corner_spef $corner $::env(BUILD_DIR)/7_eco_before.spef
+  }
+}
+
+# Choose the port reference pin again on the extracted wires
+# The SDC takes the register nearest the mean clock arrival when it is read.
+# Read before the parasitics, it took one whose latency at FF lay 6 ps under
+# the mean on these wires, and the hold repair padded every input by that
+# much. The parasitics are read once more for the output loads that the SDC
+# sets.
+read_sdc $::env(SDC_FILE)
+dict for {corner file} $corner_spef {
+  read_spef -corner $corner $file
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -63,13 +79,54 @@ remove_fillers
 set pins_before [net_pins]
 set cells_before [cell_states]
 
+# Time the port hold chains at each corner alone
+# The chains from the tree and global route stages keep 10 to 20 ps more than
+# the margin at FF, and each of their cells costs 20 ps of setup at SS on a
+# port path. Each corner is timed in a session of its own, as the sign-off
+# times it.
+source [file join [file dirname [info script]] port_hold.tcl]
+set port_hold_session [file join [file dirname [info script]] port_hold_corner.tcl]
+proc time_port_hold {database spef_by_corner prefix args} {
+  foreach corner {slow fast} {
+    set ::env(PORT_HOLD_CORNER) $corner
+    set ::env(PORT_HOLD_DB) $database
+    set ::env(PORT_HOLD_SPEF) [dict get $spef_by_corner $corner]
+    set ::env(PORT_HOLD_SDC) $::env(SDC_FILE)
+    set ::env(PORT_HOLD_PATHS) ${prefix}_paths_$corner.tsv
+    set ::env(PORT_HOLD_REPORT) ${prefix}_$corner.tsv
+    foreach {name value} $args {
+      set ::env($name) $value
+    }
+    if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) \
+        $::port_hold_session >@ stdout 2>@ stderr} message]} {
+      error "eco: port hold at $corner failed: $message"
+    }
+  }
+}
+set port_hold_cells_before [port_hold_cell_count]
+time_port_hold $::env(BUILD_DIR)/6_final.odb $corner_spef $reports/7_eco_port_hold_before
+
+# Remove the port hold cells that neither corner needs
+# A cell goes where every end behind it keeps 8 ps at both corners without
+# it: the 6 ps hold margin and 2 ps for the rewired nets. The hold repair
+# below restores any end that then falls under 6 ps.
+set trimmed [removable_port_hold_cells \
+  [list $reports/7_eco_port_hold_before_paths_slow.tsv $reports/7_eco_port_hold_before_paths_fast.tsv] 8.0]
+if {[llength $trimmed]} {
+  remove_buffers $trimmed
+}
+puts "eco: [llength $trimmed] of $port_hold_cells_before port hold cells removed"
+
 # Repair on the extracted parasitics
 # Every endpoint keeps 6 ps of hold for flat timing at the top. The macro
 # inputs get no more here, since their clocks are now timed on real wires.
+# By default the hold repair also pads ends that already meet the margin (one
+# end under 6 ps took 1,503 buffers in r12), so only the ends under it are
+# repaired.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 6.0
+repair_timing -hold -hold_margin 6.0 -hold_missed_only
 
 # Legalize the new and resized cells alone
 # Unchanged cells are locked, so that only the edit moves.
@@ -150,7 +207,12 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+puts "eco: [port_hold_cell_count] port hold cells, [all_hold_cell_count] hold cells in all"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/7_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/7_eco_hold.rpt
 set outside [report_macro_leads $reports/7_eco_macro_clocks.rpt [macro_input_registers] 40.0 60.0]
 puts "eco: $outside macros outside a lead of 40 to 60 ps"
+
+# Check hold behind every input port at each corner alone
+time_port_hold $::env(BUILD_DIR)/7_eco.odb [dict create slow $::env(BUILD_DIR)/7_eco.spef fast $::env(BUILD_DIR)/7_eco.spef] \
+  $reports/7_eco_port_hold PORT_HOLD_LEAST 0
