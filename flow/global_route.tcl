@@ -12,8 +12,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# Report before repair
+# Choose the port reference pin again on the global routes
+# Read before any wires, the SDC took a register whose latency lay up to
+# 10 ps under the mean clock arrival at FF, and the hold repair padded every
+# input by that much.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
+
+# Report before repair
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -21,11 +28,11 @@ report_tns
 # Repair timing on the global routes
 # Setup lost up to 5 ps from here to extraction, where the hold buffers sit on
 # paths that are also long, so setup keeps 5 ps. The hold margin is that after
-# the tree, 6 ps at every endpoint.
+# the tree, 6 ps at every endpoint. Ends that already meet it get no padding.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6.0
+repair_timing -hold -hold_margin 6.0 -hold_missed_only
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
