@@ -1,8 +1,9 @@
 # Port hold chains
 
 # Find the hold buffers behind a port
-# A chain starts on the port net or behind the port's own buffer and goes on
-# through further cells named hold*.
+# A chain starts on the port net or behind the port's own buffer, which setup
+# repair may have replaced by a rebuffer*, and goes on through further cells
+# named hold*.
 proc port_hold_cells {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -25,7 +26,9 @@ proc port_hold_cells {port_name} {
         continue
       }
       dict set seen $name 1
-      set is_port_buffer [expr {[$net getName] eq [[$bterm getNet] getName] && [string match input* $name]}]
+      set is_port_buffer [expr {[$net getName] eq [[$bterm getNet] getName] &&
+        ([string match input* $name] || [string match rebuffer* $name]) &&
+        [string match BUF* [[$inst getMaster] getName]]}]
       if {![string match hold* $name] && !$is_port_buffer} {
         continue
       }
