@@ -159,8 +159,10 @@ proc report_port_hold {file scenes {ports {}}} {
 }
 
 # Write every timed end behind a port hold chain
-# One row an end: port, end, hold slack and each hold cell on the path with
-# its delay, from the output that drives the cell to the cell's own output.
+# One row an end: port, end, hold slack and each cell of the port's chain on
+# the path with its delay, from the output that drives the cell to the cell's
+# own output. Hold cells behind logic also lie on paths from registers, so
+# they are left out.
 proc write_port_hold_paths {file} {
   set block [ord::get_db_block]
   set out [open $file w]
@@ -169,7 +171,11 @@ proc write_port_hold_paths {file} {
   set ends 0
   foreach port [get_ports -filter "direction == input"] {
     set name [get_full_name $port]
-    if {![llength [port_hold_cells $name]]} {
+    set chain {}
+    foreach inst [port_hold_cells $name] {
+      dict set chain [$inst getName] 1
+    }
+    if {![dict size $chain]} {
       continue
     }
     incr ports
@@ -179,7 +185,8 @@ proc write_port_hold_paths {file} {
       set start ""
       foreach point [get_property $end points] {
         set arrival [get_property $point arrival]
-        if {[regexp {^(hold[^/]*)/([^/]+)$} [get_full_name [get_property $point pin]] -> cell pin]} {
+        if {[regexp {^(hold[^/]*)/([^/]+)$} [get_full_name [get_property $point pin]] -> cell pin] &&
+            [dict exists $chain $cell]} {
           if {[[[$block findInst $cell] findITerm $pin] isOutputSignal]} {
             lappend cells $cell:[format %.3f [expr {$arrival - $start}]]
           } else {
