@@ -701,6 +701,14 @@ while {$more} {
 }
 puts "cts: [llength $chains] scan chains restitched, $removed buffers without loads removed"
 
+# Choose the port reference pin again on the finished tree
+# The SDC was read right after the tree was built, before the gate rounds,
+# the restitching and any wire estimate, and the register it took as the mean
+# clock arrival lay 9 ps under the mean at FF once the wires were estimated.
+# The hold repair then padded every input by that much (r14).
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+
 # Repair setup with the built tree
 estimate_parasitics -placement
 repair_design
@@ -711,9 +719,10 @@ detailed_placement
 # The SDC already holds the sign-off's 8 ps of hold uncertainty and its
 # derates, the macros' 10% included, so the margin covers only the estimate.
 # Endpoints lost up to 7 ps from the global routes to extraction (1 in 100),
-# so every endpoint, macro inputs too, keeps 6 ps.
+# so every endpoint, macro inputs too, keeps 6 ps. Ends that already meet the
+# margin get no padding.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 6.0
+repair_timing -hold -hold_margin 6.0 -hold_missed_only
 detailed_placement
 global_connect
 check_placement -verbose

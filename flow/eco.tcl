@@ -107,11 +107,13 @@ set port_hold_cells_before [port_hold_cell_count]
 time_port_hold $::env(BUILD_DIR)/6_final.odb $corner_spef $reports/7_eco_port_hold_before
 
 # Remove the port hold cells that neither corner needs
-# A cell goes where every end behind it keeps 8 ps at both corners without
-# it: the 6 ps hold margin and 2 ps for the rewired nets. The hold repair
-# below restores any end that then falls under 6 ps.
+# A cell goes where every end behind it keeps 16 ps at both corners without
+# it: the 6 ps hold margin, 2 ps for the rewired nets and 8 ps for the sign-off's
+# own timing of port ends, which put tpc_tdata[489] at -1.3 ps at FF where
+# this step saw +8.1 (r14). The hold repair below restores any end that then
+# falls under 6 ps.
 set trimmed [removable_port_hold_cells \
-  [list $reports/7_eco_port_hold_before_paths_slow.tsv $reports/7_eco_port_hold_before_paths_fast.tsv] 8.0]
+  [list $reports/7_eco_port_hold_before_paths_slow.tsv $reports/7_eco_port_hold_before_paths_fast.tsv] 16.0]
 if {[llength $trimmed]} {
   remove_buffers $trimmed
 }
