@@ -181,15 +181,13 @@ proc place_one {inst x y orient} {
 }
 
 # Facing pairs: the west macro is mirrored, so both pin edges face the channel
-# A row flipped about the x axis (R180 and MX) puts the read pins at the top.
-proc place_row {insts x0 y pitch offset {flipped 0}} {
-  set orients [expr {$flipped ? {R180 MX} : {MY R0}}]
+proc place_row {insts x0 y pitch offset} {
   set position 0
   foreach inst $insts {
     set pair [expr {$position / 2}]
     set member [expr {$position % 2}]
     set x [expr {$x0 + $pair * $pitch + $member * $offset}]
-    place_one $inst $x $y [lindex $orients $member]
+    place_one $inst $x $y [expr {$member == 0 ? "MY" : "R0"}]
     incr position
   }
 }
@@ -201,12 +199,7 @@ for {set slice 0} {$slice < 16} {incr slice} {
   lappend south_row [dict get $banks [expr {$slice + 16}]]
 }
 place_row $north_row $row_x0 $north_row_y $pair_pitch $member_pitch
-
-# Flip the south row so that its read pins face the centre band too
-# A macro's read pins lie in the lower 37 um of its pin edge and its address,
-# enables and clock in the top 6 um. Flipped, the 1,008 read pins of each south
-# group meet the centre band and its 80 request pins the south band.
-place_row $south_row $row_x0 $south_row_y $pair_pitch $member_pitch 1
+place_row $south_row $row_x0 $south_row_y $pair_pitch $member_pitch
 
 # Candidate stores at the east end of the centre band, directories west of centre
 set small_height 42.0

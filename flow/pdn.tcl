@@ -91,19 +91,10 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 # Its stack stands at the middle of the macro, and every M9 strap that
 # crosses the M8 strap joins it. The halo is small but not 0, which would mean
 # the macro's own 1.08 um and take the stacks off the rails next to it.
-define_pdn_grid -macro -name macros -cells {fakeram.*} -orient {R0 MY} -voltage_domains CORE -halo $macro_halo
+define_pdn_grid -macro -name macros -cells {fakeram.*} -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid macros -layer M8 -width 0.096 -pitch 0.768 -offset 0.048 -starts_with GROUND
 add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
-
-# Lay the same straps on the macros flipped about the x axis
-# An 84 um macro flipped is 0.288 um off the 0.768 um stripe pitch, so its
-# first VSS stripe is centred 0.240 um above its lower edge.
-define_pdn_grid -macro -name flipped_macros -cells {fakeram.*} -orient {MX R180} -voltage_domains CORE \
-  -halo $macro_halo
-add_pdn_stripe -grid flipped_macros -layer M8 -width 0.096 -pitch 0.768 -offset 0.240 -starts_with GROUND
-add_pdn_connect -grid flipped_macros -layers {M4 M8} -cut_pitch 0.114 -max_columns 4
-add_pdn_connect -grid flipped_macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen -failed_via_report $::env(REPORTS_DIR)/2_4_pdn_failed_vias.rpt
 

@@ -258,9 +258,7 @@ def main():
         by_x = sorted(members, key=lambda name: placed[name][0])
         same_y = len({placed[name][1] for name in members}) == 1
         orients = [components[name]["orient"] for name in members]
-        # The south row is flipped about the x axis, so that its read pins face the centre band too
-        pair = ("S", "FS") if group == "south row" else ("FN", "N")
-        wanted = [pair[position % 2] for position in range(len(members))]
+        wanted = ["FN" if position % 2 == 0 else "N" for position in range(len(members))]
         channels = [(placed[members[position + 1]][0] - placed[members[position]][2]) / dbu
                     for position in range(0, len(members) - 1, 2)]
         narrow = [channel for channel in channels if channel < MIN_CHANNEL - 1e-6]
@@ -268,8 +266,7 @@ def main():
                "west to east in index order on one line" if by_x == members and same_y
                else f"order or height differs, first {by_x[0]}")
         report(f"{group} orientation", orients == wanted and not narrow,
-               f"pairs {'R180 and MX' if group == 'south row' else 'MY and R0'} facing over channels of "
-               f"{min(channels):.2f} um" if channels and not narrow
+               f"pairs MY and R0 facing over channels of {min(channels):.2f} um" if channels and not narrow
                and orients == wanted else f"orientations {' '.join(orients)}, channels {channels}")
     if "north row" in plan and None not in plan["north row"] + plan["south row"]:
         north_y = placed[plan["north row"][0]][1]
