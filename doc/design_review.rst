@@ -337,7 +337,9 @@ Floorplan review
 
 The south bank row mirrored about the x axis went through a review of its own,
 with only the requirements and the changed specification page at hand. Its
-findings and what was done with each follow.
+findings and what was done with each follow. The flip itself was then built
+and judged against the unflipped rows on the same flow, and not kept (r15), so
+the findings that only the flipped row raised are closed by its removal.
 
 .. list-table::
    :header-rows: 1
@@ -359,8 +361,8 @@ findings and what was done with each follow.
        clock pin's buffer stands at the pin and the macro gate hangs on the
        register tree for its lead, and every register that drives a macro
        input, request and write data alike, must be led by 40 to 60 ps at FF.
-     - not yet run: make clock-check and the sign-off's hold at FF on the
-       layout with the flipped row
+     - r15 (flipped layout: 39 of 40 macro leads in the window, flow hold
+       +6.14 ps); the flip was not kept
    * - F2
      - The write path to the south row was not planned. Binning in the north
        band writes banks 16 to 31, whose address pins now face the south band
@@ -371,23 +373,22 @@ findings and what was done with each follow.
        addressed bank's request registers and its pair's write data register
        in one cycle, so both arrive together, and that for the south row this
        path crosses the row.
-     - not yet run: the sign-off's setup at SS on the layout with the flipped
-       row; every bench run writes every bank
+     - r15 (flipped layout: flow setup +0.94 ps); the flip was not kept
    * - F3
      - The band table named no request registers or clock gates in the north
        band, and none for the ITS stores.
      - minor
-     - Both outer bands list the request registers and macro gates of their
-       groups and ITS stores. The ITS read latency is set in the RTL and does
-       not change with the pin side, so it is not restated.
-     - this page
+     - The outer bands listed the request registers and macro gates of their
+       groups and ITS stores while the row was flipped. The ITS read latency
+       is set in the RTL and does not change with the pin side.
+     - r15; the flip was not kept
    * - F4
      - A group has 1,024 read pins, not 1,008, and the 80 request pins leave
        the clock out.
      - minor
      - 1,008 counts the 126 record bits that are read from each of 8 banks,
-       and the page now says so, with the clock not counted in the 80.
-     - this page
+       and the 80 leave the clock out; the flipped page said so.
+     - r15; the flip was not kept
    * - F5
      - The band heights added to 310 um against a core of 317.52 um, and no
        halo or channel blockage had a size.
@@ -401,7 +402,7 @@ findings and what was done with each follow.
      - minor
      - Not changed. Every segment's slack and routed length are measured
        from the layout.
-     - not yet run: make bank-report on the layout with the flipped row
+     - make bank-report on every release layout; r15 (placement estimate)
    * - F7
      - The latency is counted from the registered grant, while allocation
        takes a cycle before it.
@@ -414,9 +415,9 @@ findings and what was done with each follow.
        and M8 both horizontal the flipped row needs M8 straps of its own
        offset.
      - minor
-     - The page derives the 24 nm from the M4 track grid and gives the strap
-       offsets of both rows (48 and 240 nm).
-     - the grid stage's connectivity check; check-floorplan (macro grid)
+     - The page derived the 24 nm from the M4 track grid and gave the strap
+       offsets of both rows (48 and 240 nm); both went with the flip.
+     - r15 (the grid stage's connectivity check on the flipped layout)
    * - F9
      - The macro power figure did not add up (36 x 8 + 4 x 6 = 312 mW, not
        about 330).

@@ -406,13 +406,13 @@ Crossbar and bank latency
      - lane core, centre band
    * - 1
      - request at the bank group, driving the macro pins
-     - outer edge of the bank row, at the address pins
+     - edge of the bank row
    * - 2
      - macro samples the address
      - bank
    * - 3
      - group response, 8:1 for each lane
-     - inner edge of the bank row, at the read pins
+     - edge of the bank row
    * - 4
      - centre response, 4:1 for each lane
      - centre band
@@ -493,9 +493,7 @@ measured cell area. At LANES = 2 the netlist has 16,087 um2 of cells and
      - Contents
    * - North band
      - 31.6 um
-     - TPC input registers, TPC propagator, binning unit, TPC pins, request
-       registers and macro clock gates of bank groups 0 and 1 and of ITS
-       stores 0 and 1
+     - TPC input registers, TPC propagator, binning unit, TPC pins
    * - North bank row
      - 84 um
      - 2 ITS macros (west end) and banks 0 to 15
@@ -509,69 +507,18 @@ measured cell area. At LANES = 2 the netlist has 16,087 um2 of cells and
      - 2 ITS macros (west end) and banks 16 to 31
    * - South band
      - 20.5 um
-     - ring node, configuration, reset synchronizers, scan pins, request
-       registers and macro clock gates of bank groups 2 and 3 and of ITS
-       stores 2 and 3
+     - ring node, configuration, reset synchronizers, scan pins
 
 The centre band must be at least 92 um high. In each bank row the macros stand
-in facing pairs, so that their pin edges share a channel of at least 8 um. Nine
-pairs take 9 x (2 x 16.72 + 8) = 373 um of the width, and the spare width widens
-the channels to 9.416 um. Every macro keeps a halo of 1.08 um, and the outer
-and inner 4.32 um of each channel are kept free of cells for the wires that
-leave the pins. The channel holds the write data register of its two banks with
-its clock gate. The buffer that drives each macro's clock pin stands at that
-pin, at the outer end of the channel, and the macro's own clock gate is hung on
-the register clock tree where its lead comes out right. Slices run in order
-along each row, so neighbouring slices are neighbouring banks.
-
-A macro's pin edge carries its read data in the lower 37 um, its write data
-from 39 to 76 um and its address, enables and clock in the top 6 um. Both rows
-face their read data to the centre band:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Row
-     - Pair (west, east)
-     - Read pins
-     - Address, enable and clock pins
-   * - North
-     - MY, R0
-     - south side, facing the centre band
-     - north side, facing the north band
-   * - South
-     - R180, MX (mirrored about the x axis)
-     - north side, facing the centre band
-     - south side, facing the south band
-
-The crossbar registers follow the pin sides. The request registers of each group
-(edge 1) sit at the outer edge of its row, by the 80 address and enable pins
-(8 banks with 8 address bits, chip enable and write enable, the clock not
-counted), and the group response registers (edge 3) at the inner edge, by the
-1,008 read pins (8 banks with the 126 record bits that are read), so every group
-returns its data into the centre band. The centre response and lane input
-registers (edges 4 and 5) stay in the centre band between the two rows. The
-request path from the centre band crosses the row once to the outer band in a
-cycle of its own. Writes leave the crossbar's write register in one cycle for
-the addressed bank's request registers and the write data register of its
-pair, so address and data arrive together, and for the south row this path also
-crosses the row. Each macro clock must lead every register that drives the
-macro's inputs, request and write data registers alike, by 40 to 60 ps at FF.
-The ITS stores at the west end of each row turn with their row, and so do their
-request pins. M5 to M7 over the rows carry the crossbar.
-
-M4 and M8 both run horizontally. A macro's supply pins are M4 stripes 96 nm wide
-at a pitch of 768 nm, VSS from its lower edge in R0, and the grid lays an M8
-strap over each stripe with a stack between them. An 84 um macro is 288 nm off
-that pitch, so in the flipped row the first VSS stripe is centred 240 nm above
-the macro's lower edge, against 48 nm in the north row, and the flipped row has
-a macro grid of its own with that offset. The halos and the blockages at the
-channel mouths are the same at both ends of a channel, so they do not change
-with the flip. The M4 tracks lie at 12 nm plus multiples of 48 nm, and the
-lowest signal pin of an R0 macro is centred 60 nm above its edge, so a macro on
-the 2.16 um grid has its pins on the tracks. Flipped, that pin lies 83.94 um
-above the lower edge, half a track off, so the flipped row stands 24 nm above
-the grid.
+in facing pairs, one R0 and one MY, so that their pin edges share a channel of
+at least 8 um. Nine pairs take 9 x (2 x 16.72 + 8) = 373 um of the width, and
+the spare width widens the channels to 9.416 um. Every macro keeps a halo of
+1.08 um, and the outer and inner 4.32 um of each channel are kept free of
+cells for the wires that leave the pins. The channel holds the write data
+register and clock gates of its two banks. The groups sit at the row's quarter
+points, next to the centre band. M5 to M7 over the rows carry the crossbar.
+Slices run in order along each row, so neighbouring slices are neighbouring
+banks.
 
 Port budgets
 ------------
@@ -611,5 +558,5 @@ stacks from M8. Static drop must stay under 3% per rail. Sign-off adds 4 mW for
 each 256x128 macro and 2 mW for each smaller one on top of the macros' Liberty
 power at the workload (about 3.9 mW each with the clock running), so the grid is
 sized for up to 8 mW per 256x128 macro and 6 mW per smaller one, 312 mW for the
-36 large and 4 small macros, with the logic's workload power on top. SLVT stays under 25% of the cells
-and goes only where slack needs it.
+36 large and 4 small macros, with the logic's workload power on top. SLVT stays
+under 25% of the cells and goes only where slack needs it.
