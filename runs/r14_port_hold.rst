@@ -67,8 +67,9 @@ Changes
   keep 8 ps at both corners without them, repairs, and after routing checks
   hold behind every input port at both corners, again one corner a session.
   The check stops the round on a miss.
-* The tree stage is unchanged. Reading the SDC again there before its hold
-  repair took the port hold cells after the tree from 5,601 to 4,693.
+* The tree stage was first left unchanged. Reading the SDC again there before
+  its hold repair took the port hold cells after the tree from 5,601 to 4,693,
+  and that re-read, with ``-hold_missed_only``, was then added too.
 
 The check failed, as it should, on r12 with its port chains removed:
 
@@ -123,8 +124,20 @@ flow's own extraction only.
      - ``its_tvalid``, -21.1 ps (flow), 2 hold cells
      - ``its_tvalid``, +7.7 ps, 3 hold cells
 
-Open
-----
+Follow-up
+---------
+
+The sign-off's miss at ``tpc_tdata[489]`` below led to one more change: the
+trim now removes a chain cell only where every end behind it keeps 16 ps at
+both corners (the 6 ps margin, 2 ps for rewired nets and 8 ps for the
+sign-off's own timing of port ends). With the tree stage's re-read, on the
+unflipped rows and the stock tree (r15), the routed layout carries 3,946 port
+hold cells and 8,570 hold cells in all, with flow slack +6.33 ps setup and
++6.03 ps hold. The sign-off's figures for that layout are in the release
+record of r16.
+
+Open at the time of this study
+------------------------------
 
 * Hold at FF fails the sign-off by 1.3 ps from ``tpc_tdata[489]`` into
   ``u_tpc_in/g_entry[0].value[489]``. The flow's extraction gives that end
