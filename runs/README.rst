@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of a sign-off group. Setup figures are at the
 SS corner and hold figures the worst of SS and FF, with 5% OCV and the
 specification's uncertainty. A record follows for every run that decided
-something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r12,
+something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r13,
 written by ``make signoff SIGNOFF_FLAGS=--record``.
 
 .. list-table::
@@ -127,3 +127,30 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0
      - 0
      - 20,668
+   * - r13 (:doc:`r13_release`)
+     - 8656620
+     - GDS, whole sign-off, views, release run (release 1.1)
+     - +3.83 (flow), +4.3 (sign-off)
+     - 0
+     - +9.81 (flow), +9.7 (sign-off)
+     - 0
+     - 0
+     - 20,668
+   * - r14 (:doc:`r14_port_hold`)
+     - cb14c10 (flipped south row)
+     - ECO, slack check of the sign-off
+     - +7.7 (sign-off)
+     - 0
+     - -1.3 (sign-off, FF)
+     - 
+     - 
+     - 
+   * - r15 (:doc:`r15_flip_and_tree`)
+     - 2da276b with and without the flip
+     - ECO, flipped and unflipped
+     - +0.94 and +6.33 (flow)
+     - 0
+     - +6.14 and +6.03 (flow)
+     - 
+     - 0
+     - 
