@@ -4,12 +4,12 @@ Floorplan
 The die is 389.178 x 319.680 um with a core of 387.018 x 317.520 um (aspect
 1.219), fixed at RTL freeze for 56% utilization of 16,087 um2 of cells and
 52,668 um2 of 40 macros at LANES = 2. After routing and the ECO round the cells
-take 60% of the core. ``flow/floorplan.tcl`` places every macro by query, and
+take 59.7% of the core. ``flow/floorplan.tcl`` places every macro by query, and
 its log lists each macro's origin and orientation. The positions on this page
-come from ``make floorplan-report`` on the final database of run r12
-(commit 9f56516); ``runs/r12_floorplan_report.txt`` holds an excerpt.
+come from ``make floorplan-report`` on the final database of run r16
+(commit 2c2528f); ``runs/r16_floorplan_report.txt`` holds an excerpt.
 
-.. image:: ../runs/r12_units.png
+.. image:: ../runs/r16_units.png
    :width: 560
    :alt: Cells of mancos_tm coloured by unit over the two bank rows
 
@@ -118,17 +118,19 @@ pins. M5 to M7 over the bank rows carry the crossbar wires.
 The read path is therefore not symmetric. Groups 0 and 1 return their data to
 the north edge of the centre band, while groups 2 and 3 return theirs to the
 south band, so the centre response and lane input registers spread south. The
-south row mirrored about the x axis would face its read pins to the centre band
-as well. That was not tried, since every bank-to-lane segment already meets the
-clock with at least 93.8 ps.
+south row mirrored about the x axis faces its read pins to the centre band as
+well. That was built and judged in r15: it brought the response registers into
+the centre band and cut the wire by 1.6%, but the clock tree over the moved
+registers came out with 14.5 ps more register skew at SS and about 1,000 more
+cells, so the rows stay as they are.
 
 Bank-to-lane paths
 ------------------
 
 ``make bank-report`` gives the setup slack at SS, the hold slack at FF and the
 routed length of every segment of every bank-to-lane path, and the latency from
-every bank to every lane input register. The figures below come from run r12
-with the flow's own extraction of the final database; ``runs/r12_bank_report.txt``
+every bank to every lane input register. The figures below come from run r16
+with the flow's own extraction of the final database; ``runs/r16_bank_report.txt``
 holds the latency table and the worst and best paths. Segments from edge 1 to
 edge 3 start or end at a macro, whose timing view is typical only, so their
 figures are estimates.
@@ -141,21 +143,21 @@ figures are estimates.
    * - Latency from every bank to every lane
      - 5 cycles (request, bank, and three read edges), within the bound of 7
    * - Worst bank
-     - bank 1 (group 0) to lane 0, 93.8 ps on edge 0 to 1
+     - bank 3 (group 0) to lane 0, 85.9 ps on edge 0 to 1
    * - Best bank
-     - bank 24 (group 3, bank 0) to lane 0, no segment under 218.9 ps
+     - bank 24 (group 3, bank 0) to lane 1, no segment under 213.9 ps
    * - Least hold slack
-     - 12.7 ps, bank 26 on edge 1 to 2 (the bank's address pins), an estimate
-       since it rests on the macro's typical-only view
+     - 7.0 ps on edge 4 to 5 (centre response to lane input of lane 0),
+       a segment that several banks share
 
 Edge 0 to 1 binds every bank. The grant registers sit in the allocator in the
 centre band at about (267, 159), and each group's edge-1 registers sit next to
 its macros' address pins, so the north groups are reached across the north bank
-row. For bank 1 the path runs to its request register at (134, 292), 266 um
-away in x and y with 380 um of wire, and the grant fans out to every bank of
-the group. Group 3's request registers sit at the top of the south row just
-below the allocator, and bank 24's path runs 76 um, which makes it the shortest
-request path.
+row. For bank 3 the path runs from grant register 2 at (267, 159) to its
+address register at (140, 291), 259 um away in x and y with 346 um of wire, and
+the grant fans out to every bank of the group. Group 3's request registers sit
+at the top of the south row just below the allocator, and bank 24's path runs
+69 um, which makes it the shortest request path.
 
 Pins
 ----
