@@ -324,8 +324,11 @@ before release, and each names the run or test that covers it.
        builder routes down the bank channels and back.
      - minor
      - Copying wide gates by region halved both but could not be proven equal
-       to the RTL, so it was not kept (r11).
-     - r11; the hold and setup checks of r12 pass with the buffers in place
+       to the RTL, so it was not kept (r11, again in r15, where each copy's
+       latch was found to power up apart from the original's). Port chains
+       and repair margins took the hold buffers to 8,570 (r14, r16); the skew
+       stays open.
+     - r11, r15; the hold and setup checks of r16 pass
    * - C8
      - CI proved 6_final equal to the RTL while the sign-off judges 7_eco.
      - minor
