@@ -722,7 +722,7 @@ detailed_placement
 # so every endpoint, macro inputs too, keeps 6 ps. Ends that already meet the
 # margin get no padding.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 6.0 -hold_missed_only
+repair_hold -hold_margin 6.0 -hold_missed_only
 detailed_placement
 global_connect
 check_placement -verbose

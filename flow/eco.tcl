@@ -128,7 +128,7 @@ puts "eco: [llength $trimmed] of $port_hold_cells_before port hold cells removed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 6.0 -hold_missed_only
+repair_hold -hold_margin 6.0 -hold_missed_only
 
 # Legalize the new and resized cells alone
 # Unchanged cells are locked, so that only the edit moves.

@@ -32,7 +32,7 @@ report_tns
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6.0 -hold_missed_only
+repair_hold -hold_margin 6.0 -hold_missed_only
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
