@@ -315,8 +315,9 @@ before release, and each names the run or test that covers it.
    * - C6
      - Some macro clocks lead their input registers by less than 40 ps at FF.
      - minor
-     - Three attempts (r06, r08, r11) at taps, relays, register delays and the
-       tree's buffers; none left every macro in the window.
+     - Attempts in r06, r08, r11 and r15 at taps, relays, register delays, the
+       tree's buffers and a flipped south row; none left every macro in the
+       window (38 of 40 in r17).
      - make clock-check; open, signoff/pending (clock_lead)
    * - C7
      - Register skew (150 ps at SS) and hold buffers (about 17,000) grew at
@@ -326,9 +327,10 @@ before release, and each names the run or test that covers it.
      - Copying wide gates by region halved both but could not be proven equal
        to the RTL, so it was not kept (r11, again in r15, where each copy's
        latch was found to power up apart from the original's). Port chains
-       and repair margins took the hold buffers to 8,570 (r14, r16); the skew
-       stays open.
-     - r11, r15; the hold and setup checks of r16 pass
+       and repair margins took the hold buffers to 8,570 (r14, r16), and hold
+       repair with the kit's delay cells to 5,406 (r17); the skew, 63.0 ps at
+       SS, stays open.
+     - r11, r15; the hold and setup checks of r16 and r17 pass
    * - C8
      - CI proved 6_final equal to the RTL while the sign-off judges 7_eco.
      - minor
