@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of a sign-off group. Setup figures are at the
 SS corner and hold figures the worst of SS and FF, with 5% OCV and the
 specification's uncertainty. A record follows for every run that decided
-something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r13,
+something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r17,
 written by ``make signoff SIGNOFF_FLAGS=--record``.
 
 .. list-table::
@@ -154,3 +154,21 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 
      - 0
      - 
+   * - r16 (:doc:`r16_whole_signoff`)
+     - 2c2528f
+     - GDS, whole sign-off, views; release run not completed
+     - +6.33 (flow), +7.1 (sign-off)
+     - 0
+     - +6.03 (flow), +2.3 (sign-off)
+     - 0
+     - 0
+     - 20,218
+   * - r17 (:doc:`r17_release`)
+     - abff502
+     - GDS, whole sign-off, views, release run (release 1.2)
+     - +4.47 (flow), +10.8 (sign-off)
+     - 0
+     - +6.10 (flow), +2.0 (sign-off)
+     - 0
+     - 0
+     - 19,929
