@@ -326,11 +326,13 @@ before release, and each names the run or test that covers it.
      - minor
      - Copying wide gates by region halved both but could not be proven equal
        to the RTL, so it was not kept (r11, again in r15, where each copy's
-       latch was found to power up apart from the original's). Port chains
+       latch was found to power up apart from the original's). The sign-off's
+       equivalence check accepts copied gates, but the project's proof found
+       no answer under any of seven settings (r18). Port chains
        and repair margins took the hold buffers to 8,570 (r14, r16), and hold
        repair with the kit's delay cells to 5,406 (r17); the skew, 63.0 ps at
        SS, stays open.
-     - r11, r15; the hold and setup checks of r16 and r17 pass
+     - r11, r15, r18; the hold and setup checks of r16 and r17 pass
    * - C8
      - CI proved 6_final equal to the RTL while the sign-off judges 7_eco.
      - minor

@@ -172,3 +172,12 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0
      - 0
      - 19,929
+   * - r18 (:doc:`r18_gate_copy_proof`)
+     - abff502
+     - equivalence of r17's ECO netlist with 280 copied clock gates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
