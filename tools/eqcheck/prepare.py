@@ -8,7 +8,7 @@ import shutil
 import string
 import sys
 
-TEMPLATE = pathlib.Path(__file__).with_name("job.yaml")
+TEMPLATES = pathlib.Path(__file__).parent
 
 
 def quoted(items):
@@ -50,7 +50,9 @@ def main():
     parser = argparse.ArgumentParser(description="Write the inputs and the job of an equivalence check")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages")
+    parser.add_argument("--golden")
+    parser.add_argument("--job", default="job.yaml")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--clocks", nargs="+", required=True)
@@ -69,28 +71,36 @@ def main():
     for name in ("job.yaml", "report.json", "eqcheck.log", "difference.vcd"):
         (folder / name).unlink(missing_ok=True)
 
-    # Copy the netlist without the removed ports
-    netlist = pathlib.Path(options.netlist).resolve()
-    print(f"prepare: netlist {netlist}")
-    text = netlist.read_text()
-    if options.remove_port:
-        text = remove_ports(text, options.top, options.remove_port)
-        print(f"prepare: removed output {' '.join(options.remove_port)}")
-    (inputs / "netlist.v").write_text(text)
+    # Copy the netlists without the removed ports
+    pairs = [(options.netlist, "netlist.v")]
+    if options.golden:
+        pairs.append((options.golden, "golden.v"))
+    for source, name in pairs:
+        netlist = pathlib.Path(source).resolve()
+        print(f"prepare: {name} from {netlist}")
+        text = netlist.read_text()
+        if options.remove_port:
+            text = remove_ports(text, options.top, options.remove_port)
+            print(f"prepare: removed output {' '.join(options.remove_port)}")
+        (inputs / name).write_text(text)
 
     # Copy the stages of synthesis
-    stages = pathlib.Path(options.stages).resolve()
-    if not (stages / "hints.lec").is_file():
-        sys.exit(f"prepare: no stages of synthesis in {stages}")
-    shutil.copytree(stages, inputs / "stages")
-    print(f"prepare: stages from {stages}")
+    if options.stages:
+        stages = pathlib.Path(options.stages).resolve()
+        if not (stages / "hints.lec").is_file():
+            sys.exit(f"prepare: no stages of synthesis in {stages}")
+        shutil.copytree(stages, inputs / "stages")
+        print(f"prepare: stages from {stages}")
 
     # Write the job
     constants = {}
     for item in options.constant:
         name, _, value = item.partition("=")
         constants[name] = value
-    job = string.Template(TEMPLATE.read_text()).substitute(
+    template = TEMPLATES / options.job
+    if not template.is_file():
+        sys.exit(f"prepare: no job template {template}")
+    job = string.Template(template.read_text()).substitute(
         top=options.top,
         libraries=quoted(pathlib.Path(library).resolve() for library in options.libraries),
         clocks=quoted(options.clocks),
@@ -99,7 +109,7 @@ def main():
         budget=options.budget,
     )
     (folder / "job.yaml").write_text(job)
-    print(f"prepare: job {folder / 'job.yaml'}, clocks {' '.join(options.clocks)}, "
+    print(f"prepare: job {folder / 'job.yaml'} from {options.job}, clocks {' '.join(options.clocks)}, "
           f"budget {options.budget} s")
 
 
