@@ -351,7 +351,7 @@ floorplan-report: | $(REPORTS_DIR) $(LOG_DIR)
 
 # Every project check, each run even when one before it fails; each verdict is
 # printed and written to $(CHECK_DIR)/verdicts.txt, and any failure fails the target.
-PROJECT_CHECKS ?= scan-check xcheck vt-check util-check clock-check bank-report check-floorplan check-route
+PROJECT_CHECKS ?= equiv scan-check xcheck vt-check util-check clock-check bank-report check-floorplan check-route
 checks:
 	@mkdir -p $(CHECK_DIR); : > $(CHECK_DIR)/verdicts.txt; failed=""; \
 	for check in $(PROJECT_CHECKS); do \
@@ -368,15 +368,20 @@ check-route: $(BUILD_DIR)/7_eco.def
 	$(PYTHON) scripts/check_route.py --build $(BUILD_DIR) --design $(DESIGN) --pending signoff/pending
 
 # Equivalence of a netlist with the RTL, by default the one that the sign-off judges
+# The RTL is proven against the synthesized netlist, and that against NETLIST.
 NETLIST ?= $(BUILD_DIR)/7_eco.v
 
 .PHONY: equiv
 equiv: $(BUILD_DIR)/1_synth.v $(NETLIST) | $(LOG_DIR)
-	@echo "== equiv: $(NETLIST) against the RTL, $(THREADS) threads on cores $(CORES)"
+	@echo "== equiv: the RTL against $(BUILD_DIR)/1_synth.v, $(THREADS) threads on cores $(CORES)"
 	$(call step,equiv inputs,equiv_inputs,$(EQUIV_PREPARE_COMMAND))
 	$(call step,equiv reference,equiv_reference,$(EQUIV_REFERENCE_COMMAND))
 	$(call step,equiv,equiv,$(EQUIV_COMMAND))
 	@$(EQUIV_VERDICT) $(LOG_DIR)/equiv.log
+	@echo "== equiv: $(BUILD_DIR)/1_synth.v against $(NETLIST), registers paired"
+	$(call step,equiv layout inputs,equiv_layout_inputs,$(EQUIV_LAYOUT_PREPARE_COMMAND))
+	$(call step,equiv layout,equiv_layout,$(EQUIV_LAYOUT_COMMAND))
+	@$(EQUIV_VERDICT) $(LOG_DIR)/equiv_layout.log
 
 # Whole sign-off from an empty build: the flow to GDS with its ECO round, the sign-off command, then
 # every project check, run even when the sign-off or another check fails; any failure fails the target
