@@ -181,3 +181,12 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 
      - 
      - 
+   * - r19 (:doc:`r19_two_step_proof`)
+     - abff502
+     - two-step equivalence of r18's netlist with 280 copied clock gates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
