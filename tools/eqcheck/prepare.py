@@ -46,6 +46,35 @@ def remove_ports(text, top, ports):
     return text[:start] + body + text[end:]
 
 
+def share_copy_enables(text):
+    # Put each copied clock gate's enable and test enable on its original's nets
+    cells = re.compile(r"(\bICG\w+\s+)(\\?\S+)(\s*\()(.*?)(\);)", re.S)
+    pins = {}
+    for match in cells.finditer(text):
+        pins[match.group(2)] = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(4)))
+    copies = 0
+
+    def rewire(match):
+        nonlocal copies
+        name = match.group(2)
+        original = re.match(r"(.*)_copy_\d+$", name)
+        if not original:
+            return match.group(0)
+        if original.group(1) not in pins:
+            sys.exit(f"prepare: no original gate for the copy {name}")
+        body = match.group(4)
+        for pin in ("ENA", "SE"):
+            net = f".{pin}({pins[original.group(1)][pin]})"
+            body, count = re.subn(r"\." + pin + r"\([^()]*\)", lambda _: net, body)
+            if count != 1:
+                sys.exit(f"prepare: the copy {name} has {count} {pin} pins")
+        copies += 1
+        return match.group(1) + name + match.group(3) + body + match.group(5)
+
+    text = cells.sub(rewire, text)
+    return text, copies
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the inputs and the job of an equivalence check")
     parser.add_argument("--folder", required=True)
@@ -53,6 +82,8 @@ def main():
     parser.add_argument("--stages")
     parser.add_argument("--golden")
     parser.add_argument("--job", default="job.yaml")
+    parser.add_argument("--share-enables", choices=("netlist", "golden"),
+                        help="which netlist gets each gate copy's enables on its original's nets")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--clocks", nargs="+", required=True)
@@ -82,6 +113,9 @@ def main():
         if options.remove_port:
             text = remove_ports(text, options.top, options.remove_port)
             print(f"prepare: removed output {' '.join(options.remove_port)}")
+        if name == f"{options.share_enables}.v":
+            text, copies = share_copy_enables(text)
+            print(f"prepare: {copies} gate copies take their original's enables in {name}")
         (inputs / name).write_text(text)
 
     # Copy the stages of synthesis
