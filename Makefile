@@ -368,7 +368,7 @@ check-route: $(BUILD_DIR)/7_eco.def
 	$(PYTHON) scripts/check_route.py --build $(BUILD_DIR) --design $(DESIGN) --pending signoff/pending
 
 # Equivalence of a netlist with the RTL, by default the one that the sign-off judges
-# The RTL is proven against the synthesized netlist, and that against NETLIST.
+# The RTL is proven against the synthesized netlist, and that against NETLIST in two steps.
 NETLIST ?= $(BUILD_DIR)/7_eco.v
 
 .PHONY: equiv
@@ -378,7 +378,11 @@ equiv: $(BUILD_DIR)/1_synth.v $(NETLIST) | $(LOG_DIR)
 	$(call step,equiv reference,equiv_reference,$(EQUIV_REFERENCE_COMMAND))
 	$(call step,equiv,equiv,$(EQUIV_COMMAND))
 	@$(EQUIV_VERDICT) $(LOG_DIR)/equiv.log
-	@echo "== equiv: $(BUILD_DIR)/1_synth.v against $(NETLIST), registers paired"
+	@echo "== equiv: $(BUILD_DIR)/1_synth.v against $(NETLIST) with shared gate enables, registers paired"
+	$(call step,equiv gates inputs,equiv_gates_inputs,$(EQUIV_GATES_PREPARE_COMMAND))
+	$(call step,equiv gates,equiv_gates,$(EQUIV_GATES_COMMAND))
+	@$(EQUIV_VERDICT) $(LOG_DIR)/equiv_gates.log
+	@echo "== equiv: $(NETLIST) with shared gate enables against itself as laid out, registers paired"
 	$(call step,equiv layout inputs,equiv_layout_inputs,$(EQUIV_LAYOUT_PREPARE_COMMAND))
 	$(call step,equiv layout,equiv_layout,$(EQUIV_LAYOUT_COMMAND))
 	@$(EQUIV_VERDICT) $(LOG_DIR)/equiv_layout.log
