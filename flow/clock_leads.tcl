@@ -105,3 +105,84 @@ proc report_macro_leads {file drivers lead_min lead_max} {
   close $out
   return $outside
 }
+
+# Put a chain of delay stages ahead of a clock pin
+# Uses the master, name prefix, index and cell list in delay_master,
+# delay_prefix, delay_index and delay_cells.
+proc delay_branch {iterm stages} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set net [$iterm getNet]
+  $iterm disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $::block $::delay_master "${::delay_prefix}_$::delay_index"]
+    set next [odb::dbNet_create $::block "${::delay_prefix}_net_$::delay_index"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::delay_cells $buffer
+    set net $next
+    incr ::delay_index
+  }
+  $iterm connect $net
+}
+
+# Find the clock gate, or else the leaf buffer, ahead of a register clock pin
+proc branch_root {pin} {
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+  set leaf ""
+  while {1} {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [llength [$net getBTerms]]} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst findITerm CLK]
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    if {$leaf eq ""} {
+      set leaf [$inst findITerm A]
+    }
+    set iterm [$inst findITerm A]
+  }
+  return $leaf
+}
+
+# Move each macro lead outside lower to upper by one delay stage
+# A macro that leads by more than upper takes a stage ahead of its clock gate,
+# and one under lower takes one ahead of the gate or leaf buffer of each of its
+# input registers. Returns the counts of gates and register branches delayed.
+proc correct_macro_leads {drivers lower upper} {
+  set roots {}
+  set gates 0
+  dict for {name values} [macro_leads $drivers] {
+    set lead [lindex $values 2]
+    set driver [[[[$::block findInst $name] findITerm clk] getNet] getFirstOutput]
+    set gate [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    if {$lead > $upper} {
+      delay_branch [[$gate getInst] findITerm CLK] 1
+      incr gates
+    } elseif {$lead < $lower} {
+      foreach pin [dict get $drivers $name] {
+        set root [branch_root $pin]
+        if {$root ne ""} {
+          dict set roots "[[$root getInst] getName]/[[$root getMTerm] getName]" $root
+        }
+      }
+    }
+  }
+  dict for {key root} $roots {
+    delay_branch $root 1
+  }
+  return [list $gates [dict size $roots]]
+}

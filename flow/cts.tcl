@@ -67,22 +67,6 @@ global_connect
 detailed_placement
 puts "cts: $index macro clock drivers placed"
 
-# Build the trees
-# Below about 50 ps the builder spends the skew bound on its routing reserve
-# and skews on purpose, which gave a longer tree and no tighter one, so the
-# bound is 60 ps. The tree has no inverters, so that every tree net carries
-# the rising edge and can take a macro clock gate.
-clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 60 \
-  -no_inverters
-
-# Time with the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-
 # Helpers for places and pins
 proc sta_pin {iterm} {
   return [[sta::find_instance [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName]]
@@ -103,6 +87,114 @@ proc distance {point points} {
   }
   return $nearest
 }
+
+# Copy each wide clock gate once for each region of its registers
+# The tree builder balances a gate's clock pin and not the branch behind it,
+# and ran one wide gate's branch down a bank channel and back up (r11). A gate
+# with more than 64 loads over more than 60 um is split along the longer side
+# of its loads at their median until every region is at most 60 um across. The
+# gate keeps the region nearest to it, and each other region gets a copy placed
+# amid it, on the gate's clock, enable and test enable, named after the gate.
+set copy_least_loads 64
+set copy_region_span 60.0
+
+proc span {points} {
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc split_regions {points} {
+  lassign [span $points] width height
+  if {max($width, $height) <= $::copy_region_span || [llength $points] < 2} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_regions [lrange $sorted 0 [expr {$half - 1}]]] \
+    [split_regions [lrange $sorted $half end]]]
+}
+
+set macro_gate_names {}
+foreach pair $macro_gates {
+  dict set macro_gate_names [[lindex $pair 1] getName] 1
+}
+
+set copied_gates 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $macro_gate_names [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [list $iterm {*}[centre [$iterm getInst]]]
+    }
+  }
+  lassign [span $points] width height
+  if {[llength $points] <= $copy_least_loads || max($width, $height) <= $copy_region_span} {
+    continue
+  }
+
+  # Keep the region nearest the gate on the gate itself
+  set regions [split_regions $points]
+  set gate_point [centre $inst]
+  set nearest [lindex [lsort -real -index 0 [lmap region $regions {
+    list [distance $gate_point [lmap point $region {lrange $point 1 2}]] $region}]] 0 1]
+  set index 0
+  foreach region $regions {
+    if {$region eq $nearest} {
+      continue
+    }
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_copy_$index"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $region {
+      lassign $point iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $region]
+    $copy setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  incr copied_gates
+}
+global_connect
+detailed_placement
+puts "cts: $copied_gates wide clock gates copied by region, $gate_copies copies placed"
+
+# Build the trees
+# Below about 50 ps the builder spends the skew bound on its routing reserve
+# and skews on purpose, which gave a longer tree and no tighter one, so the
+# bound is 60 ps. The tree has no inverters, so that every tree net carries
+# the rising edge and can take a macro clock gate.
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 60 \
+  -no_inverters
+
+# Time with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
 
 # Find the registers that drive each macro's inputs
 set macro_drivers [macro_input_registers]
@@ -370,6 +462,56 @@ dict for {name tap} $macro_tap {
 trim_sizes $used_taps {BUFx16f BUFx12 BUFx8 BUFx5}
 trim_sizes $macro_driver {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5}
 
+# Delay the input registers of the macros that still lag
+# No tree net within reach of the corner banks arrives early enough, and relays
+# from the root buffer or the clock input arrived no earlier or drifted in
+# routing (r20). The clock gate or leaf buffer ahead of each lagging macro's
+# input registers takes one BUFx2 stage a pass until the lead is 4 ps inside
+# the window, and a macro that then leads by too much takes a stage ahead of
+# its own gate. The delayed registers arrive later than the rest and set the
+# register skew. The ECO round corrects what routing moves.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_prefix clock_delay
+set delay_index 0
+set delay_cells {}
+for {set pass 0} {$pass < 8} {incr pass} {
+  set leads [measure_leads]
+  set roots {}
+  set late_gates 0
+  foreach pair $macro_gates {
+    lassign $pair macro gate
+    set name [$macro getName]
+    set lead [lindex [dict get $leads $name] 2]
+    if {$lead > $lead_max - 4.0} {
+      delay_branch [$gate findITerm CLK] 1
+      incr late_gates
+      continue
+    }
+    if {$lead >= $lead_min + 4.0} {
+      continue
+    }
+    foreach pin [dict get $macro_drivers $name] {
+      set root [branch_root $pin]
+      if {$root eq ""} {
+        continue
+      }
+      dict set roots "[[$root getInst] getName]/[[$root getMTerm] getName]" $root
+    }
+  }
+  if {![dict size $roots] && !$late_gates} {
+    break
+  }
+  dict for {key root} $roots {
+    delay_branch $root 1
+  }
+  puts "cts: pass [expr {$pass + 1}] delayed [dict size $roots] register branches ahead of lagging macros\
+    and $late_gates gates of leading macros"
+}
+if {[llength $delay_cells]} {
+  detailed_placement
+  global_connect
+}
+
 # Remove the tap buffers that are not used
 set taps 0
 set tapped {}
@@ -397,6 +539,9 @@ foreach pair $macro_gates {
   if {[dict get $tapped $name]} {
     lappend macro_clock_cells [get_full_name [sta::find_instance [[dict get $macro_tap $name] getName]]]
   }
+}
+foreach cell $delay_cells {
+  lappend macro_clock_cells [get_full_name [sta::find_instance [$cell getName]]]
 }
 set_dont_touch [get_cells $macro_clock_cells]
 

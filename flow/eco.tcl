@@ -79,6 +79,22 @@ remove_fillers
 set pins_before [net_pins]
 set cells_before [cell_states]
 
+# Bring the macro clock leads back into the window
+# Routing moved the leads by up to 12 ps from the tree stage. A macro that
+# leads by more than 56 ps takes a BUFx2 stage ahead of its clock gate, and
+# one that leads by less than 42 ps delays its input registers by one stage
+# ahead of their gate or leaf buffer. A stage moves a lead by 8 to 10 ps at
+# FF, and the ECO's own routing by about 2 ps more. Delayed register branches
+# cost hold on the paths into them, so the lower bound stays nearer the
+# window. The global routes foretold the leads too poorly to correct them
+# there (22 gates and 10 branches delayed, then 132 branches at this step).
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_prefix eco_clock_delay
+set delay_index 0
+set delay_cells {}
+lassign [correct_macro_leads [macro_input_registers] 42.0 56.0] gates branches
+puts "eco: $gates macro clock gates and $branches register branches delayed for the macro clock leads"
+
 # Time the port hold chains at each corner alone
 # The chains from the tree and global route stages keep 10 to 20 ps more than
 # the margin at FF, and each of their cells costs 20 ps of setup at SS on a
@@ -107,28 +123,42 @@ set port_hold_cells_before [port_hold_cell_count]
 time_port_hold $::env(BUILD_DIR)/6_final.odb $corner_spef $reports/7_eco_port_hold_before
 
 # Remove the port hold cells that neither corner needs
-# A cell goes where every end behind it keeps 16 ps at both corners without
-# it: the 6 ps hold margin, 2 ps for the rewired nets and 8 ps for the sign-off's
+# A cell goes where every end behind it keeps 22 ps at both corners without
+# it: the 12 ps hold margin, 2 ps for the rewired nets and 8 ps for the sign-off's
 # own timing of port ends, which put tpc_tdata[489] at -1.3 ps at FF where
 # this step saw +8.1 (r14). The hold repair below restores any end that then
-# falls under 6 ps.
+# falls under 12 ps.
+# Ends whose setup at SS is under 6 ps keep only the hold margin and the
+# 2 ps, since the sign-off read setup on ITS port paths 2.8 ps under this
+# step (r20) while their hold at FF stood far above the margin.
+set setup_tight {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 6.0] {
+  dict set setup_tight [get_full_name [get_property $path endpoint]] 1
+}
+puts "eco: [dict size $setup_tight] port ends under 6 ps of setup"
 set trimmed [removable_port_hold_cells \
-  [list $reports/7_eco_port_hold_before_paths_slow.tsv $reports/7_eco_port_hold_before_paths_fast.tsv] 16.0]
+  [list $reports/7_eco_port_hold_before_paths_slow.tsv $reports/7_eco_port_hold_before_paths_fast.tsv] 22.0 \
+  $setup_tight 14.0]
 if {[llength $trimmed]} {
   remove_buffers $trimmed
 }
 puts "eco: [llength $trimmed] of $port_hold_cells_before port hold cells removed"
 
 # Repair on the extracted parasitics
-# Every endpoint keeps 6 ps of hold for flat timing at the top. The macro
-# inputs get no more here, since their clocks are now timed on real wires.
-# By default the hold repair also pads ends that already meet the margin (one
-# end under 6 ps took 1,503 buffers in r12), so only the ends under it are
-# repaired.
+# The sign-off's extraction read hold at FF 4.1 to 5.4 ps under this step's
+# (+2.0 against +6.1 ps in r17, +5.7 against +11.1 ps in r20), and flat timing
+# at the top reads hold inside a block 4 to 6 ps worse than the block alone.
+# Every endpoint therefore keeps 12 ps here, which leaves about 6 ps at
+# sign-off. By default the hold repair also pads ends that already meet the
+# margin (one end under 6 ps took 1,503 buffers in r12), so only the ends
+# under it are repaired. The sign-off read setup on the ITS port paths 2.8 ps
+# under this step (-1.2 against +1.6 ps, r20), so hold repair keeps 6 ps of
+# setup.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_hold -hold_margin 6.0 -hold_missed_only
+repair_hold -hold_margin 12.0 -hold_missed_only -setup_margin 6.0
 
 # Legalize the new and resized cells alone
 # Unchanged cells are locked, so that only the edit moves.

@@ -27,12 +27,13 @@ report_tns
 
 # Repair timing on the global routes
 # Setup lost up to 5 ps from here to extraction, where the hold buffers sit on
-# paths that are also long, so setup keeps 5 ps. The hold margin is that after
-# the tree, 6 ps at every endpoint. Ends that already meet it get no padding.
+# paths that are also long, so setup keeps 5 ps. Hold keeps the ECO round's
+# 12 ps, so that few ends are left to repair on the routed layout, without
+# taking setup under 5 ps. Ends that already meet it get no padding.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_hold -hold_margin 6.0 -hold_missed_only
+repair_hold -hold_margin 12.0 -hold_missed_only -setup_margin 5.0
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt

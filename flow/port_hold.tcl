@@ -206,9 +206,10 @@ proc write_port_hold_paths {file} {
 
 # Choose the port hold cells that no corner needs
 # Each file holds the ends of one corner. A cell goes when every end whose
-# path it lies on keeps at least the margin at every corner without it. Cells
-# are taken shortest first, and a cell that some corner did not time stays.
-proc removable_port_hold_cells {files margin} {
+# path it lies on keeps at least the margin at every corner without it, or
+# the tighter margin for the ends listed in tight. Cells are taken shortest
+# first, and a cell that some corner did not time stays.
+proc removable_port_hold_cells {files margin {tight {}} {tight_margin 0.0}} {
   set corners [llength $files]
   set spare {}
   set on {}
@@ -219,7 +220,11 @@ proc removable_port_hold_cells {files margin} {
     while {[gets $in line] >= 0} {
       lassign [split $line \t] port endpoint slack cells
       set key [list $file $endpoint]
-      dict set spare $key [expr {$slack - $margin}]
+      if {[dict exists $tight $endpoint]} {
+        dict set spare $key [expr {$slack - $tight_margin}]
+      } else {
+        dict set spare $key [expr {$slack - $margin}]
+      }
       foreach pair $cells {
         lassign [split $pair :] cell delay
         dict lappend on $cell $key
