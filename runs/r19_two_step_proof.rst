@@ -1,5 +1,5 @@
-Copied clock gates proven in two steps
-======================================
+Copied clock gates proven in steps
+==================================
 
 The netlist of r18 has 280 of the 320 clock gates of release 1.2 copied by
 region (commit abff502, script in ``runs/r18_gate_copy_proof.rst``), each copy
@@ -65,9 +65,52 @@ specification defines, the second is left to the sign-off's crossing and
 clock checks, and the third holds for any gate whose latch is loaded by the
 first clock edge from the same enable.
 
+The flow's own copies
+---------------------
+
+Once the tree stage made copies itself (r20, 797 copies named
+``<gate>_copy_<n>``), the second step gave no answer again, with all 797
+copies without a partner. The r18 copies sat on their original's enable and
+test-enable nets, while the flow's repairs had buffered those nets: 595
+copies had another enable net than their original and 555 another test-enable
+net. Moving each copy's two pins onto its original's nets in a copy of the
+netlist made the second step pass, and a hint file naming that netlist as a
+middle design did not. The proof therefore has three steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Netlists
+     - Claim
+     - Verdict on the r20 layout
+     - Time
+   * - 1
+     - RTL against the synthesized netlist
+     - registers free
+     - equivalent (exit 0)
+     - 42 s
+   * - 2
+     - synthesized netlist against the layout's netlist with each copy's
+       enable and test enable on its original's nets
+     - registers paired by name, copies of a clock gate allowed
+     - equivalent (exit 0)
+     - 6 s
+   * - 3
+     - that netlist against the layout's netlist
+     - registers paired by name
+     - equivalent (exit 0)
+     - 4 s
+
+The third step sees any copy whose enable differs from its original's. On the
+r20 layout, one copy's enable moved to another gate's enable net passed the
+second step, since the rewrite undoes it, and failed the third with a
+difference (exit 1). One AND2 of lane 1 changed to an OR2 failed the second
+step (exit 2, points that differ listed).
+
 Decision
 --------
 
-``make equiv`` now runs both steps, and ``make ci`` and ``make signoff``
+``make equiv`` runs the three steps, and ``make ci`` and ``make signoff``
 run it on the ECO round's netlist. Hints naming each copy's original were
-not needed and were not tried.
+tried only as the middle design above.
