@@ -190,3 +190,12 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 
      - 
      - 
+   * - r20 (:doc:`r20_gate_copies_and_hold`)
+     - c6dd0c8
+     - copied clock gates, macro lead delays, 12 ps hold margins; ECO round and sign-off slack
+     - +2.88 (flow), +7.1 (sign-off)
+     - 0
+     - +8.29 (flow), +8.2 (sign-off)
+     - 0
+     - 0
+     - 
