@@ -198,4 +198,4 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - +8.29 (flow), +8.2 (sign-off)
      - 0
      - 0
-     - 
+     - 20,219
