@@ -316,23 +316,26 @@ before release, and each names the run or test that covers it.
      - Some macro clocks lead their input registers by less than 40 ps at FF.
      - minor
      - Attempts in r06, r08, r11 and r15 at taps, relays, register delays, the
-       tree's buffers and a flipped south row; none left every macro in the
-       window (38 of 40 in r17).
-     - make clock-check; open, signoff/pending (clock_lead)
+       tree's buffers and a flipped south row left one to four macros out. With
+       copied gates, the tree stage delays the input registers of each macro
+       that still lags and the gate of each that leads too far, and the ECO
+       round corrects what routing moved; every lead lies between 43.6 and
+       58.1 ps at FF (r20).
+     - make clock-check (r20, r21)
    * - C7
      - Register skew (150 ps at SS) and hold buffers (about 17,000) grew at
        LANES = 2, mostly from late crossbar pair gates whose branches the tree
        builder routes down the bank channels and back.
      - minor
-     - Copying wide gates by region halved both but could not be proven equal
-       to the RTL, so it was not kept (r11, again in r15, where each copy's
-       latch was found to power up apart from the original's). The sign-off's
-       equivalence check accepts copied gates, but the project's proof found
-       no answer under any of seven settings (r18). Port chains
-       and repair margins took the hold buffers to 8,570 (r14, r16), and hold
-       repair with the kit's delay cells to 5,406 (r17); the skew, 63.0 ps at
-       SS, stays open.
-     - r11, r15, r18; the hold and setup checks of r16 and r17 pass
+     - Port chains and repair margins took the hold buffers to 8,570 (r14,
+       r16), and hold repair with the kit's delay cells to 5,406 (r17). Wide
+       gates are now copied by region, proven equal to the RTL in three steps
+       through the synthesized netlist (r19), which took the hold cells to
+       4,409 with 12 ps hold margins (r20). The skew stays open: the copies
+       left the bulk of the registers within 60 ps at SS, and the delays that
+       give the corner macros their lead put about 300 registers up to 70 ps
+       later, 128 ps at SS in all (r20).
+     - r11, r15, r18, r19, r20; the hold and setup checks of r17 and r21 pass
    * - C8
      - CI proved 6_final equal to the RTL while the sign-off judges 7_eco.
      - minor
