@@ -4,12 +4,12 @@ Floorplan
 The die is 389.178 x 319.680 um with a core of 387.018 x 317.520 um (aspect
 1.219), fixed at RTL freeze for 56% utilization of 16,087 um2 of cells and
 52,668 um2 of 40 macros at LANES = 2. After routing and the ECO round the cells
-take 59.5% of the core. ``flow/floorplan.tcl`` places every macro by query, and
+take 59.4% of the core. ``flow/floorplan.tcl`` places every macro by query, and
 its log lists each macro's origin and orientation. The positions on this page
-come from ``make floorplan-report`` on the final database of run r17
-(commit abff502); ``runs/r17_floorplan_report.txt`` holds an excerpt.
+come from ``make floorplan-report`` on the final database of run r21
+(commit c6dd0c8); ``runs/r21_floorplan_report.txt`` holds an excerpt.
 
-.. image:: ../runs/r17_units.png
+.. image:: ../runs/r21_units.png
    :width: 560
    :alt: Cells of mancos_tm coloured by unit over the two bank rows
 
@@ -129,8 +129,8 @@ Bank-to-lane paths
 
 ``make bank-report`` gives the setup slack at SS, the hold slack at FF and the
 routed length of every segment of every bank-to-lane path, and the latency from
-every bank to every lane input register. The figures below come from run r17
-with the flow's own extraction of the final database; ``runs/r17_bank_report.txt``
+every bank to every lane input register. The figures below come from run r21
+with the flow's own extraction of the final database; ``runs/r21_bank_report.txt``
 holds the latency table and the worst and best paths. Segments from edge 1 to
 edge 3 start or end at a macro, whose timing view is typical only, so their
 figures are estimates.
@@ -143,21 +143,21 @@ figures are estimates.
    * - Latency from every bank to every lane
      - 5 cycles (request, bank, and three read edges), within the bound of 7
    * - Worst bank
-     - bank 20 (group 2, bank 4) to both lanes, 92.2 ps on edge 0 to 1
+     - bank 3 (group 0, bank 3) to both lanes, 90.9 ps on edge 0 to 1
    * - Best bank
-     - bank 24 (group 3, bank 0) to both lanes, no segment under 197.0 ps
+     - bank 24 (group 3, bank 0) to both lanes, no segment under 227.8 ps
        but the shared edge 4 to 5
    * - Least hold slack
-     - 6.5 ps on edge 4 to 5 (centre response to lane input of lane 0),
+     - 12.3 ps on edge 3 to 4 (group response to centre response of lane 0),
        a segment that several banks share
 
 Edge 0 to 1 binds every bank. The grant registers sit in the allocator in the
 centre band at about (264, 155), and each group's edge-1 registers sit next to
 its macros' address pins: above the north row for groups 0 and 1, which are
 reached across that row, and at the top of the south row for groups 2 and 3.
-For bank 20 the path runs from grant register 4 at (263, 153) to its address
-register at (142, 109), above its macro, 165 um away in x and y with 319 um of
-wire, and the grant fans out to every bank of the group. Group 3's address registers sit just below the allocator,
+For bank 3 the path runs from grant register 4 at (262, 153) to its address
+register at (133, 288), above the north row, 265 um away in x and y with 389 um
+of wire, and the grant fans out to every bank of the group. Group 3's address registers sit just below the allocator,
 and bank 26's path, 53 um in x and y, is the shortest request path.
 
 Pins
