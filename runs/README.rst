@@ -199,3 +199,12 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0
      - 0
      - 20,219
+   * - r21 (:doc:`r21_release`)
+     - c6dd0c8
+     - GDS, whole sign-off (FAIL: timing audit time-out), views; release run not made
+     - +2.88 (flow), +7.1 (sign-off)
+     - 0
+     - +8.29 (flow), +8.2 (sign-off)
+     - 0
+     - 0
+     - 20,219
