@@ -1,9 +1,9 @@
 include = "signoff/mancos_tm.limits.toml"
 design = "design.json"
 
-# The timing audit of the layout with 1,117 clock gates had written three
-# quarters of its table when its 60 minutes ran out (r21), so every time-out
-# is doubled.
+# The timing audit of the layout with 1,117 clock gates had written half as
+# many lines as that of release 1.2 when its 60 minutes ran out (r21), so
+# every time-out is doubled.
 patience = 2
 
 [vars]
