@@ -128,15 +128,27 @@ database with that setting was started after the whole run; its result is
 given below where it was known when this record was written. A whole run at
 the new setting, from a clean checkout, has not been made.
 
-The run of the four checks with doubled time-outs had not finished when this
-record was written.
+That run of the four checks (``--only sdc,exceptions,clocks,constrained``)
+finished its audit in 69 minutes. sdc, exceptions and constrained passed, and
+clocks failed on one item:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 4148 s
+           fail port_skew/func/SS/clk: 0.040763 ns (at most 0.03545), u_binning/its_write_index[2]$_DFF_P_/CLK at 0.401, mean 0.3602; 3 of 1299 port registers over
+
+The registers over the bound are among those that the tree stage delays so
+that the ITS stores lead them by 40 ps at FF. The miss stands in
+``signoff/pending`` as mancos_tm:clocks.
 
 Missed targets
 --------------
 
-* Whole sign-off and the sign-off rule: the timing audit did not finish, so
-  the block is not signed off, although every other check of the sign-off and
-  every project check passed.
+* Whole sign-off and the sign-off rule: the timing audit did not finish in
+  the whole run, and with doubled time-outs the clocks check fails on the port
+  skew of 3 registers delayed for the ITS store leads (40.8 against 35.45 ps),
+  so the block is not signed off, although every other check of the sign-off
+  and every project check passed.
 * Register skew, 128.0 ps at SS against at most 40 (r20 gives the cause and
   the attempts).
 * Power at the workload, 202.65 mW against at most 200.28: the clock network
