@@ -95,6 +95,17 @@ set delay_cells {}
 lassign [correct_macro_leads [macro_input_registers] 42.0 56.0] gates branches
 puts "eco: $gates macro clock gates and $branches register branches delayed for the macro clock leads"
 
+# Take the late port registers off the lead delays
+# The bound of 24 ps at SS leaves 11 ps for the ECO's routing and for the
+# sign-off's own extraction, which read the worst port register 6.6 ps under
+# this step's figure against its mean (r21). Done at the tree stage as well,
+# it moved the same three registers, but the port reference register then
+# changed and 146 port ends fell under 6 ps of setup (8 without it), with the
+# flow's setup at -0.1 ps, so the tree stage is left as it was (r22).
+report_port_skew eco
+lassign [release_port_registers 24.0 10.0 eco] moved copies left
+puts "eco: $moved port registers moved off the lead delays with $copies gate copies, $left late ones left"
+
 # Time the port hold chains at each corner alone
 # The chains from the tree and global route stages keep 10 to 20 ps more than
 # the margin at FF, and each of their cells costs 20 ps of setup at SS on a
@@ -244,6 +255,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/7_eco_hold.rpt
 set outside [report_macro_leads $reports/7_eco_macro_clocks.rpt [macro_input_registers] 40.0 60.0]
 puts "eco: $outside macros outside a lead of 40 to 60 ps"
+report_port_skew eco
 
 # Check hold behind every input port at each corner alone
 time_port_hold $::env(BUILD_DIR)/7_eco.odb [dict create slow $::env(BUILD_DIR)/7_eco.spef fast $::env(BUILD_DIR)/7_eco.spef] \
