@@ -208,3 +208,30 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0
      - 0
      - 20,219
+   * - r22 (:doc:`r22_port_skew`)
+     - 9444a14
+     - ECO round, two variants of moving late port registers
+     - +2.88 (kept), -0.13
+     - 0
+     - +7.71 (kept), +8.81
+     - 0
+     - 
+     - 
+   * - r23 (:doc:`r22_port_skew`)
+     - 9444a14
+     - GDS, whole sign-off (FAIL: a pending row with nothing under it), project checks
+     - +2.88 (flow), +5.6 (sign-off)
+     - 0
+     - +7.71 (flow), +8.2 (sign-off)
+     - 0
+     - 0
+     - 20,220
+   * - r24 (:doc:`r24_clock_power_probe`)
+     - 9444a14 with gated subtree roots sized, not kept
+     - ECO round
+     - +0.23
+     - 0
+     - +11.66
+     - 0
+     - 
+     - 
