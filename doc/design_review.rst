@@ -321,7 +321,7 @@ before release, and each names the run or test that covers it.
        that still lags and the gate of each that leads too far, and the ECO
        round corrects what routing moved; every lead lies between 43.6 and
        58.1 ps at FF (r20).
-     - make clock-check (r20, r21)
+     - make clock-check (r20, r21, r25)
    * - C7
      - Register skew (150 ps at SS) and hold buffers (about 17,000) grew at
        LANES = 2, mostly from late crossbar pair gates whose branches the tree
@@ -335,12 +335,21 @@ before release, and each names the run or test that covers it.
        left the bulk of the registers within 60 ps at SS, and the delays that
        give the corner macros their lead put about 300 registers up to 70 ps
        later, 128 ps at SS in all (r20).
-     - r11, r15, r18, r19, r20; the hold and setup checks of r17 and r21 pass
+     - r11, r15, r18, r19, r20; the hold and setup checks of r17, r21 and r25 pass
    * - C8
      - CI proved 6_final equal to the RTL while the sign-off judges 7_eco.
      - minor
      - CI runs the ECO round and proves 7_eco.v; check-route reads 7_eco.
      - make ci (20 minutes at 8b612b2, pass)
+   * - C9
+     - Three registers on port paths that the tree stage delays for the ITS
+       store leads arrived 40.8 ps after the port registers' mean at SS,
+       against the sign-off's 35.45 ps (r21).
+     - serious
+     - The ECO round moves each port register more than 24 ps after the mean
+       at SS off the delay stages, onto a stage's input net or a copy of its
+       gate (r22).
+     - r23, r25 clocks (port skew 24.6 ps at SS)
 
 Floorplan review
 ----------------

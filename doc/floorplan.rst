@@ -6,10 +6,10 @@ The die is 389.178 x 319.680 um with a core of 387.018 x 317.520 um (aspect
 52,668 um2 of 40 macros at LANES = 2. After routing and the ECO round the cells
 take 59.4% of the core. ``flow/floorplan.tcl`` places every macro by query, and
 its log lists each macro's origin and orientation. The positions on this page
-come from ``make floorplan-report`` on the final database of run r21
-(commit c6dd0c8); ``runs/r21_floorplan_report.txt`` holds an excerpt.
+come from ``make floorplan-report`` on the final database of run r25
+(commit 4d77dfb); ``runs/r25_floorplan_report.txt`` holds an excerpt.
 
-.. image:: ../runs/r21_units.png
+.. image:: ../runs/r25_units.png
    :width: 560
    :alt: Cells of mancos_tm coloured by unit over the two bank rows
 
@@ -129,8 +129,8 @@ Bank-to-lane paths
 
 ``make bank-report`` gives the setup slack at SS, the hold slack at FF and the
 routed length of every segment of every bank-to-lane path, and the latency from
-every bank to every lane input register. The figures below come from run r21
-with the flow's own extraction of the final database; ``runs/r21_bank_report.txt``
+every bank to every lane input register. The figures below come from run r25
+with the flow's own extraction of the final database; ``runs/r25_bank_report.txt``
 holds the latency table and the worst and best paths. Segments from edge 1 to
 edge 3 start or end at a macro, whose timing view is typical only, so their
 figures are estimates.

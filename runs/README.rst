@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of a sign-off group. Setup figures are at the
 SS corner and hold figures the worst of SS and FF, with 5% OCV and the
 specification's uncertainty. A record follows for every run that decided
-something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r17,
+something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r25,
 written by ``make signoff SIGNOFF_FLAGS=--record``.
 
 .. list-table::
@@ -227,11 +227,11 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0
      - 20,220
    * - r24 (:doc:`r24_clock_power_probe`)
-     - 9444a14 with gated subtree roots sized, not kept
+     - 9444a14 with gated subtree roots sized (A), and regions of 90 um (B); not kept
      - ECO round
-     - +0.23
+     - +0.23 (A), +4.22 (B)
      - 0
-     - +11.66
+     - +11.66 (A), +10.84 (B)
      - 0
      - 
      - 
