@@ -235,3 +235,12 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0
      - 
      - 
+   * - r25 (:doc:`r25_release`)
+     - 4d77dfb
+     - GDS, whole sign-off (PASS), project checks (pass), views, release run (PASS)
+     - +2.88 (flow), +5.6 (sign-off)
+     - 0
+     - +7.71 (flow), +8.2 (sign-off)
+     - 0
+     - 0
+     - 20,220
