@@ -1,5 +1,5 @@
 Release 1.3: copied clock gates, macro clock leads, hold margin and port skew
-============================================================================
+=============================================================================
 
 Release 1.3 is commit 4d77dfb. It carries the flow of release 1.2 with the
 changes of r20 and r22: the tree stage copies wide clock gates by region,
@@ -36,6 +36,46 @@ build, and run in this order with 8 threads:
      - 70 min
      - SIGNOFF PASS: 29 passed, 5 N/A; record compared the figures with
        those of the whole run and passed
+
+The release run's verdicts, as it printed them:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 40 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  bench        16 of 16 items passed, 109 s
+   PASS  placement    4 of 4 items passed, 114 s
+   PASS  design       14 of 14 items passed, 119 s
+   PASS  coverage     3 of 3 items passed, 191 s
+   PASS  crossings    8 of 8 items passed, 211 s
+   PASS  grid         7 of 7 items passed, 244 s
+   PASS  equiv        6 of 6 items passed, 293 s
+   PASS  lvs          7 of 7 items passed, 734 s
+   PASS  rtl          7 of 7 items passed, 938 s
+   PASS  macros       15 of 15 items passed, 1002 s
+   PASS  parasitics   3 of 3 items passed, 1481 s
+   PASS  electrical   13 of 13 items passed, 1481 s
+   PASS  power        4 of 4 items passed, 1487 s
+   PASS  corners      11 of 11 items passed, 1489 s
+   PASS  slack        36 of 36 items passed, 1489 s
+   PASS  ir           2 of 2 items passed, 1875 s
+   PASS  gatesim      24 of 24 items passed, 1939 s
+   PASS  routing      6 of 6 items passed, 2842 s
+   PASS  mutants      2 of 2 items passed, 3171 s
+   PASS  drc          3 of 3 items passed, 3255 s
+   PASS  exceptions   3 of 3 items passed, 4219 s
+   PASS  constrained  19 of 19 items passed, 4219 s
+   PASS  clocks       16 of 16 items passed, 4220 s
+   PASS  sdc          23 of 23 items passed, 4220 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mancos_tm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The final database is that of r23 (commit 9444a14, which differs from the
 release commit only in ``signoff/pending`` and records): its DEF and netlist
