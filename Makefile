@@ -265,7 +265,7 @@ early: $(BUILD_DIR)/3_place.def
 
 # Floorplan and scan targets of the placed design
 .PHONY: check-floorplan
-check-floorplan: $(BUILD_DIR)/3_place.def
+check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(LATEST_DEF) \
 	  --chains $(REPORTS_DIR)/scan_chains.txt --lanes $(LANES)
 
@@ -287,9 +287,15 @@ sim:
 	$(PYTHON) scripts/bench_runs.py --design design.json --command "$(SIM_COMMAND)" --out build/sim
 
 # Checks that the sign-off does not measure
+# FINAL names the layout under check in BUILD_DIR, the ECO round's by default.
 CHECK_DIR := $(BUILD_DIR)/checks
-LATEST_DEF = $(firstword $(wildcard $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/6_final.def) $(BUILD_DIR)/3_place.def)
-SCAN_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/7_eco.v $(BUILD_DIR)/6_final.v) $(BUILD_DIR)/3_place.v)
+FINAL ?= 7_eco
+LATEST_DEF = $(firstword $(wildcard $(BUILD_DIR)/$(FINAL).def $(BUILD_DIR)/6_final.def) $(BUILD_DIR)/3_place.def)
+SCAN_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/$(FINAL).v $(BUILD_DIR)/6_final.v) $(BUILD_DIR)/3_place.v)
+FLOORPLAN_DEF ?= $(BUILD_DIR)/2_1_floorplan.def
+PLACED_DEF ?= $(BUILD_DIR)/3_place.def
+CLOCK_CHECK_FLAGS ?=
+ROUTE_CHECK_FLAGS ?=
 
 # Netlist and DEF views of layout databases for the checks
 $(BUILD_DIR)/3_place.v: $(BUILD_DIR)/3_3_place.odb | $(LOG_DIR)
@@ -315,18 +321,18 @@ vt-check: $(LATEST_DEF)
 	$(PYTHON) scripts/vt_check.py $(LATEST_DEF)
 
 # Utilization at the floorplan and now
-util-check: $(BUILD_DIR)/2_1_floorplan.def $(LATEST_DEF)
-	$(PYTHON) scripts/util_check.py --floorplan $(BUILD_DIR)/2_1_floorplan.def --layout $(LATEST_DEF)
+util-check: $(FLOORPLAN_DEF) $(LATEST_DEF)
+	$(PYTHON) scripts/util_check.py --floorplan $(FLOORPLAN_DEF) --layout $(LATEST_DEF)
 
 # Clock insertion, skew, macro clock lead and clock slew, each mode and corner
 clock-check:
-	LAYOUT_SESSION='$(LAYOUT_SESSION)' $(PYTHON) scripts/clock_check.py --work $(CHECK_DIR)/clock
+	LAYOUT_SESSION='$(LAYOUT_SESSION)' $(PYTHON) scripts/clock_check.py --work $(CHECK_DIR)/clock $(CLOCK_CHECK_FLAGS)
 
 # Bank read latency and the bank-to-lane paths of the final database, setup at SS and hold at FF
 # BANK_SPEF takes corner=file pairs (slow, fast), such as the sign-off's extraction, in place of the ECO's.
 # BANK_ESTIMATE=place or tree times an earlier database (BANK_DB, BANK_NETLIST) by estimated wires.
-BANK_NETLIST ?= $(BUILD_DIR)/7_eco.v
-BANK_DB ?= $(BUILD_DIR)/7_eco.odb
+BANK_NETLIST ?= $(BUILD_DIR)/$(FINAL).v
+BANK_DB ?= $(BUILD_DIR)/$(FINAL).odb
 BANK_SPEF ?=
 BANK_ESTIMATE ?=
 BANK_REPORT ?= $(REPORTS_DIR)/bank_report.txt
@@ -364,8 +370,8 @@ checks:
 # Final database held to zero router markers and no negative slack, unless pending
 # The sign-off judges the ECO round's layout, so that is the one checked here.
 .PHONY: check-route
-check-route: $(BUILD_DIR)/7_eco.def
-	$(PYTHON) scripts/check_route.py --build $(BUILD_DIR) --design $(DESIGN) --pending signoff/pending
+check-route: $(BUILD_DIR)/$(FINAL).def
+	$(PYTHON) scripts/check_route.py --build $(BUILD_DIR) --design $(DESIGN) --pending signoff/pending $(ROUTE_CHECK_FLAGS)
 
 # Equivalence of a netlist with the RTL, by default the one that the sign-off judges
 # The RTL is proven against the synthesized netlist, and that against NETLIST in two steps.
@@ -387,22 +393,39 @@ equiv: $(BUILD_DIR)/1_synth.v $(NETLIST) | $(LOG_DIR)
 	$(call step,equiv layout,equiv_layout,$(EQUIV_LAYOUT_COMMAND))
 	@$(EQUIV_VERDICT) $(LOG_DIR)/equiv_layout.log
 
-# Whole sign-off from an empty build: the flow to GDS with its ECO round, the sign-off command, then
-# every project check, run even when the sign-off or another check fails; any failure fails the target
-.PHONY: signoff
+# Functional ECO of release 1.4
+include eco/eco1.mk
+
+# Whole sign-off from an empty build: the flow to GDS with its ECO round and the functional ECO, then the
+# sign-off command and every project check on each database, the two side by side on cores of their own,
+# each run even when the sign-off or another check fails; any failure fails the target
+.PHONY: signoff signoff-base
+BASE_SIGNOFF_CORES ?= 0-6
+ECO_SIGNOFF_CORES ?= 7-13
 # The ECO round extracts the layout itself here, so ECO_SPEF is cleared.
 signoff:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR)
 	@env -u ECO_SPEF $(MAKE) --no-print-directory route eco-gds
+	@$(MAKE) --no-print-directory eco1
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	(set -o pipefail; $(MAKE) --no-print-directory signoff-base CORES=$(BASE_SIGNOFF_CORES) 2>&1 | sed -u 's/^/base: /') & \
+	base=$$!; \
+	(set -o pipefail; $(MAKE) --no-print-directory eco1-signoff CORES=$(ECO_SIGNOFF_CORES) 2>&1 | sed -u 's/^/eco1: /') & \
+	eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	exit $$status
+
+signoff-base:
+	@status=0; \
+	$(PIN_CORES) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # Continuous integration
 .PHONY: ci
 ci:
-	@echo "== ci: function checks, then the flow at full size through the ECO round, $(THREADS) threads on cores $(CORES)"
+	@echo "== ci: function checks, then the flow at full size through the ECO round and the functional ECO, $(THREADS) threads on cores $(CORES)"
 	@$(MAKE) --no-print-directory function
 	@$(MAKE) --no-print-directory place
 	@$(MAKE) --no-print-directory early
@@ -410,6 +433,11 @@ ci:
 	@env -u ECO_SPEF $(MAKE) --no-print-directory route eco eco-gds
 	@$(MAKE) --no-print-directory check-route
 	@$(MAKE) --no-print-directory equiv NETLIST=$(BUILD_DIR)/7_eco.v
+	@echo "== ci: the functional ECO of release 1.4, its function checks, route check and proof"
+	@$(MAKE) --no-print-directory eco1-function
+	@$(MAKE) --no-print-directory eco1
+	@$(MAKE) --no-print-directory check-route $(ECO_CHECK_SETTINGS)
+	@$(MAKE) --no-print-directory eco1-equiv
 
 .PHONY: print-%
 print-%:

@@ -69,23 +69,73 @@ diff -ru a/rtl/tm_cfg.sv b/rtl/tm_cfg.sv
  
    localparam logic [1:0] STATUS_DONE = 2'b00;
    localparam logic [1:0] STATUS_REFUSED = 2'b01;
-@@ -159,7 +160,7 @@
-   assign is_tpc_transport = ring_addr == 16'h0019;
+@@ -75,6 +76,7 @@
+   logic is_its_material;
+   logic is_tpc_material;
+   logic is_counter;
++  logic is_under_cut;
+ 
+   logic sel_write;
+   logic [3:0] sel_index;
+@@ -89,6 +91,7 @@
+   logic sel_its_material;
+   logic sel_tpc_material;
+   logic sel_counter;
++  logic sel_under_cut;
+   logic sel_staging;
+   logic sel_read_only;
+   logic sel_known;
+@@ -97,7 +100,8 @@
+   logic commit;
+   logic apply;
+   logic [1:0] access_status;
+-  logic [31:0] read_value;
++  (* keep *) logic [31:0] read_value;
++  logic [31:0] read_data;
+   logic [31:0] counter_value;
+   logic response_gclk;
+ 
+@@ -160,6 +164,7 @@
    assign is_its_material = ring_addr[15:4] == 12'h002;
    assign is_tpc_material = ring_addr[15:4] == 12'h003;
--  assign is_counter = (ring_addr[15:4] == 12'h004) & (ring_addr[3:0] <= 4'hC);
-+  assign is_counter = (ring_addr[15:4] == 12'h004) & (ring_addr[3:0] <= 4'hD);
+   assign is_counter = (ring_addr[15:4] == 12'h004) & (ring_addr[3:0] <= 4'hC);
++  assign is_under_cut = ring_addr == 16'h004D;
  
    // Keep the decoded request in the core domain
    tm_clock_gate u_cg_decode (
-@@ -399,6 +400,7 @@
-       4'hA: counter_value = matches_sent;
-       4'hB: counter_value = segments_done;
-       4'hC: counter_value = segments_discarded;
-+      4'hD: counter_value = candidates_under_cut;
-       default: counter_value = '0;
-     endcase
+@@ -185,8 +190,12 @@
+     sel_counter <= is_counter;
    end
+ 
++  always_ff @(posedge decode_gclk) begin
++    sel_under_cut <= is_under_cut;
++  end
++
+   assign sel_staging = sel_cut | sel_window | (|sel_edge) | sel_its_transport | sel_tpc_transport | sel_its_material | sel_tpc_material;
+-  assign sel_read_only = sel_id | sel_status | sel_counter;
++  assign sel_read_only = sel_id | sel_status | sel_counter | sel_under_cut;
+   assign sel_known = sel_read_only | sel_control | sel_staging;
+ 
+   // Judge the access
+@@ -440,6 +449,9 @@
+     end
+   end
+ 
++  // Put the later counters over the read data
++  assign read_data = sel_under_cut ? candidates_under_cut : read_value;
++
+   // Hold the response for the ring; it loads only when a handshake starts
+   tm_clock_gate u_cg_response (
+     .clk(clk),
+@@ -449,7 +461,7 @@
+   );
+ 
+   always_ff @(posedge response_gclk) begin
+-    core_rdata <= read_value;
++    core_rdata <= read_data;
+     core_status <= access_status;
+   end
+ 
 diff -ru a/rtl/tm_dispatch.sv b/rtl/tm_dispatch.sv
 --- a/rtl/tm_dispatch.sv
 +++ b/rtl/tm_dispatch.sv

@@ -28,14 +28,17 @@ def main():
     parser.add_argument("--build", default="build/mancos_tm")
     parser.add_argument("--design", default="mancos_tm")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--log", help="log with the final slacks (default the ECO round's, logs/7_eco.log)")
+    parser.add_argument("--drc", action="append", default=[],
+                        help="router marker report (default the route's and the ECO round's)")
     args = parser.parse_args()
 
     # The ECO round's log holds the slack of the final layout. Its router only
     # reroutes the nets that the round touched, so the first route's markers
     # count as well.
-    final_log = os.path.join(args.build, "logs", "7_eco.log")
-    drc_reports = [os.path.join(args.build, "reports", name)
-                   for name in ("5_2_route_drc.rpt", "7_eco_route_drc.rpt")]
+    final_log = args.log or os.path.join(args.build, "logs", "7_eco.log")
+    drc_reports = args.drc or [os.path.join(args.build, "reports", name)
+                               for name in ("5_2_route_drc.rpt", "7_eco_route_drc.rpt")]
     failures = []
     keys = pending_keys(args.pending)
 
