@@ -304,6 +304,11 @@ foreach inst $new_cells {
   }
 }
 
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+
 # Move each new load of a buffered base net onto the copy nearest to it
 set moved_loads 0
 foreach load $base_loads {
@@ -335,6 +340,56 @@ foreach load $base_loads {
 }
 puts "eco1: $moved_loads new loads moved onto nearer buffered copies of their nets"
 
+# Put the new loads of a loaded base gate behind a buffer of their own
+# Hung straight on the base nets, the copied cones took the inverter of a
+# read select from 5 to 17 loads, and the base read paths through it lost
+# 47 ps; the repair may not resize base cells.
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_SL]
+set isolated 0
+set by_net {}
+foreach load $base_loads {
+  lassign $load inst pin
+  set net [[$inst findITerm $pin] getNet]
+  if {$net != "NULL"} {
+    dict lappend by_net [$net getName] [$inst findITerm $pin]
+  }
+}
+dict for {name iterms} $by_net {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || [llength [$net getBTerms]] || [$net getSigType] in {CLOCK POWER GROUND} ||
+      $net == $scan_enable} {
+    continue
+  }
+  set driver_master [[$driver getInst] getMaster]
+  if {[is_register $driver_master] || [dict exists $new_names [[$driver getInst] getName]]} {
+    continue
+  }
+  set old_loads [expr {[llength [$net getITerms]] - 1 - [llength $iterms]}]
+  if {[llength $iterms] < 2 && $old_loads + [llength $iterms] <= 6} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $isolation_master "${prefix}_isolate_$isolated"]
+  set output [odb::dbNet_create $block "${prefix}_isolate_net_$isolated"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+    lassign [[$iterm getInst] getLocation] lx ly
+    incr x $lx
+    incr y $ly
+  }
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  dict set new_names [$buffer getName] 1
+  incr isolated
+}
+puts "eco1: $isolated base nets give their new loads a buffer of their own"
+
 # Clock nets that drive flops or gates, by their source
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -362,10 +417,6 @@ proc clock_source {net} {
 
 set leaf_nets {}
 set gate_nets {}
-set new_names {}
-foreach inst $new_cells {
-  dict set new_names [$inst getName] 1
-}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[dict exists $new_names [$inst getName]]} {
@@ -405,11 +456,26 @@ proc nearest_net {nets inst} {
   return $best
 }
 
-# Clock each new gate as the nearest base gate with a buffered branch is clocked
+# Clock each new gate as a base gate of the same place in its module is clocked
 # The new gate shares that gate's clock net and drives its flops through a
 # buffer of the same cell as that gate's first stage, so that its branch has
-# about the latency of the others. Driving its 24 flops straight, the gate
-# gave a slew of 134 ps and launched them 69 ps after the capturing leaf.
+# the latency of its siblings. Driving its 24 flops straight, the gate gave a
+# slew of 134 ps and launched them 69 ps after the capturing leaf. The sibling
+# is the base gate whose name ends alike (the counters' gates for a counter's),
+# the nearest one where none does.
+proc name_likeness {a b} {
+  set a [lreverse [split [regsub -all {\[[0-9]+\]|_copy_[0-9]+} [string map {\\ {}} $a] {}] /]]
+  set b [lreverse [split [regsub -all {\[[0-9]+\]|_copy_[0-9]+} [string map {\\ {}} $b] {}] /]]
+  set same 0
+  foreach x $a y $b {
+    if {$x ne $y} {
+      break
+    }
+    incr same
+  }
+  return $same
+}
+
 proc buffered_gates {} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -446,12 +512,14 @@ foreach entry $new_gates {
   }
   set here [centre $inst]
   set best ""
-  set best_distance ""
+  set best_score ""
   foreach template $templates {
-    set gap [distance [centre [lindex $template 0]] $here]
-    if {$best_distance eq "" || $gap < $best_distance} {
+    set likeness [name_likeness [$inst getName] [[lindex $template 0] getName]]
+    set score [list [expr {-$likeness}] [distance [centre [lindex $template 0]] $here]]
+    if {$best_score eq "" || [lindex $score 0] < [lindex $best_score 0] ||
+        ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
       set best $template
-      set best_distance $gap
+      set best_score $score
     }
   }
   if {$best eq ""} {
@@ -515,9 +583,11 @@ foreach buffer $clock_buffers {
   }
 }
 
-# Stitch the new flops into the chain nearest to them
-# They go in as one run after the chain's clk flop nearest their mean, ordered
-# by nearest neighbour, so each chain keeps its ends and ports.
+# Stitch the new flops into the chains nearest to them
+# The chains of each clock stay within one stage of each other, so every chain
+# takes as many new flops as balance allows, the nearest ones first. A chain's
+# share goes in as one run after its clk stage nearest the share's mean, in
+# nearest-neighbour order.
 set chains_file [open $::env(ECO_BASE_CHAINS)]
 set chains {}
 foreach line [split [read $chains_file] "\n"] {
@@ -530,64 +600,126 @@ foreach line [split [read $chains_file] "\n"] {
 close $chains_file
 
 set flop_insts [lmap entry $new_flops {lindex $entry 0}]
-set sum_x 0
-set sum_y 0
-foreach inst $flop_insts {
-  lassign [centre $inst] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set mean [list [expr {$sum_x / [llength $flop_insts]}] [expr {$sum_y / [llength $flop_insts]}]]
-set best ""
-set best_distance ""
+set clk_chains {}
+set total [llength $flop_insts]
 dict for {chain stages} $chains {
-  for {set position 0} {$position < [llength $stages] - 1} {incr position} {
-    lassign [lindex $stages $position] name clock
-    lassign [lindex $stages [expr {$position + 1}]] next_name next_clock
-    if {$clock ne "clk" || $next_clock ne "clk"} {
-      continue
-    }
-    set gap [distance [centre [find_inst $name]] $mean]
-    if {$best_distance eq "" || $gap < $best_distance} {
-      set best [list $chain $position]
-      set best_distance $gap
-    }
+  if {[lindex $stages 0 1] eq "clk"} {
+    lappend clk_chains $chain
+    incr total [llength $stages]
   }
 }
-lassign $best chain position
-lassign [lindex [dict get $chains $chain] $position] after_name
-lassign [lindex [dict get $chains $chain] [expr {$position + 1}]] before_name
-set order {}
-set here [centre [find_inst $after_name]]
-set left $flop_insts
-while {[llength $left]} {
-  set nearest_index 0
-  set nearest_gap ""
-  for {set index 0} {$index < [llength $left]} {incr index} {
-    set gap [distance [centre [lindex $left $index]] $here]
-    if {$nearest_gap eq "" || $gap < $nearest_gap} {
-      set nearest_index $index
-      set nearest_gap $gap
-    }
+set low [expr {$total / [llength $clk_chains]}]
+set extra [expr {$total % [llength $clk_chains]}]
+set quota {}
+set by_length [lmap chain $clk_chains {list [llength [dict get $chains $chain]] $chain}]
+foreach entry [lsort -integer -decreasing -index 0 $by_length] {
+  set chain [lindex $entry 1]
+  set target [expr {$low + ($extra > 0 ? 1 : 0)}]
+  if {$extra > 0} {
+    incr extra -1
   }
-  set inst [lindex $left $nearest_index]
-  lappend order $inst
-  set here [centre $inst]
-  set left [lreplace $left $nearest_index $nearest_index]
+  set room [expr {$target - [llength [dict get $chains $chain]]}]
+  if {$room < 0} {
+    error "eco1: chain $chain is longer than the balanced length $target"
+  }
+  dict set quota $chain $room
 }
-set next_in [[find_inst $before_name] findITerm SI]
-set scan_net [$next_in getNet]
-$next_in disconnect
-foreach inst $order {
-  [$inst findITerm SI] connect $scan_net
-  set scan_net [[$inst findITerm QN] getNet]
-}
-$next_in connect $scan_net
-puts "eco1: [llength $order] flops stitched into chain $chain after stage $position ($after_name)"
 
-set stages [dict get $chains $chain]
-set inserted [lmap inst $order {list [string map {\\ {}} [$inst getName]] clk}]
-dict set chains $chain [concat [lrange $stages 0 $position] $inserted [lrange $stages [expr {$position + 1}] end]]
+# Distance from each new flop to each chain's nearest clk stage with a clk successor
+set candidates {}
+set stage_places {}
+foreach chain $clk_chains {
+  set stages [dict get $chains $chain]
+  set places {}
+  for {set position 0} {$position < [llength $stages] - 1} {incr position} {
+    if {[lindex $stages $position 1] eq "clk" && [lindex $stages [expr {$position + 1}] 1] eq "clk"} {
+      lappend places [list $position [centre [find_inst [lindex $stages $position 0]]]]
+    }
+  }
+  dict set stage_places $chain $places
+  foreach inst $flop_insts {
+    set here [centre $inst]
+    set nearest ""
+    foreach place $places {
+      set gap [distance [lindex $place 1] $here]
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
+      }
+    }
+    lappend candidates [list $nearest $chain $inst]
+  }
+}
+set shares {}
+set placed {}
+foreach candidate [lsort -integer -index 0 $candidates] {
+  lassign $candidate gap chain inst
+  if {[dict exists $placed $inst] || [dict get $quota $chain] == 0} {
+    continue
+  }
+  dict set placed $inst 1
+  dict incr quota $chain -1
+  dict lappend shares $chain $inst
+}
+if {[dict size $placed] != [llength $flop_insts]} {
+  error "eco1: [expr {[llength $flop_insts] - [dict size $placed]}] new flops found no chain"
+}
+
+dict for {chain share} $shares {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $share {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set mean [list [expr {$sum_x / [llength $share]}] [expr {$sum_y / [llength $share]}]]
+  set position ""
+  set nearest ""
+  foreach place [dict get $stage_places $chain] {
+    set gap [distance [lindex $place 1] $mean]
+    if {$nearest eq "" || $gap < $nearest} {
+      set position [lindex $place 0]
+      set nearest $gap
+    }
+  }
+  set stages [dict get $chains $chain]
+  set after_name [lindex $stages $position 0]
+  set before_name [lindex $stages [expr {$position + 1}] 0]
+
+  # Order the share by nearest neighbour from the stage it follows
+  set order {}
+  set here [centre [find_inst $after_name]]
+  set left $share
+  while {[llength $left]} {
+    set nearest_index 0
+    set nearest_gap ""
+    for {set index 0} {$index < [llength $left]} {incr index} {
+      set gap [distance [centre [lindex $left $index]] $here]
+      if {$nearest_gap eq "" || $gap < $nearest_gap} {
+        set nearest_index $index
+        set nearest_gap $gap
+      }
+    }
+    set inst [lindex $left $nearest_index]
+    lappend order $inst
+    set here [centre $inst]
+    set left [lreplace $left $nearest_index $nearest_index]
+  }
+
+  # Splice the run between the two stages
+  set next_in [[find_inst $before_name] findITerm SI]
+  set scan_net [$next_in getNet]
+  $next_in disconnect
+  foreach inst $order {
+    [$inst findITerm SI] connect $scan_net
+    set scan_net [[$inst findITerm QN] getNet]
+  }
+  $next_in connect $scan_net
+  set inserted [lmap inst $order {list [string map {\\ {}} [$inst getName]] clk}]
+  dict set chains $chain [concat [lrange $stages 0 $position] $inserted [lrange $stages [expr {$position + 1}] end]]
+  puts "eco1: [llength $order] flops stitched into chain $chain after stage $position ($after_name)"
+}
+
 set report [open $reports/scan_chains.txt w]
 puts $report "# chain position instance clock (position 0 is next to scan_in, names without escapes, every SDFH stage inverts)"
 dict for {index stages} $chains {
@@ -666,7 +798,7 @@ proc repair_and_route {round pins_reference cells_reference} {
   }
   puts "eco1: round $round, [dict size $touched] nets changed; $held_cells cells and $held_nets nets held out of the repair"
   repair_design
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 20.0
   repair_hold -hold_margin 12.0 -hold_missed_only -setup_margin 6.0
   foreach inst [$::block getInsts] {
     $inst setDoNotTouch 0

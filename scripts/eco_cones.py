@@ -169,14 +169,19 @@ def leaf_value(name):
         return 0
     if name == "constant:1":
         return MASK
-    # The base's scan flops drive QN as the synthesized ones do, so both name the same pin
+    # Half the patterns are even, and half hold each leaf at 1 one time in eight, so that a decode
+    # that needs several selects at 0 together is seen too. The base's scan flops drive QN as the
+    # synthesized ones do, so both netlists name the same pin.
     seed = name.encode()
-    blocks = []
-    counter = 0
-    while len(blocks) * 256 < WIDTH:
-        blocks.append(hashlib.sha256(seed + counter.to_bytes(4, "little")).digest())
-        counter += 1
-    return int.from_bytes(b"".join(blocks), "little") & MASK
+    words = []
+    for index in range(4):
+        blocks = [hashlib.sha256(seed + bytes([index]) + counter.to_bytes(4, "little")).digest()
+                  for counter in range(WIDTH // 512)]
+        words.append(int.from_bytes(b"".join(blocks), "little"))
+    half = WIDTH // 2
+    even = words[0] & ((1 << half) - 1)
+    sparse = words[1] & words[2] & words[3] & ((1 << half) - 1)
+    return (even | (sparse << half)) & MASK
 
 
 def family(master):

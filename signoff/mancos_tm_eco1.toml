@@ -164,3 +164,37 @@ reason = "bit 63 of every match and trailer beat is 0 by the beat format"
 what = "unread_input"
 names = ["its_tdata", "tpc_tdata"]
 reason = "the transport reads only the parameters, the diagonal covariance terms, c20 and c31, and the null, first and segment flags; the other covariance terms and flag bits are ignored by the beat format"
+
+# Targets of the ECO
+[[goal]]
+figure = "cells_added"
+max = 800
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.03545
+
+# Release 1.3 drew 202.658 mW on the workload (r25); the ECO may add 0.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 203.158
