@@ -278,8 +278,8 @@ Configuration written to them takes effect only through a commit.
    * - 0x0000
      - ID
      - RO
-     - 0x4D540001
-     - Block identifier and version
+     - 0x4D540002
+     - Block identifier and version (0x4D540001 in release 1.3)
    * - 0x0001
      - CONTROL
      - WO
@@ -420,14 +420,32 @@ Configuration written to them takes effect only through a commit.
      - RO
      - 0
      - segments discarded by stream alignment since rst_n (live)
+   * - 0x004D
+     - CANDIDATES_UNDER_CUT
+     - RO
+     - 0
+     - pairs of the last segment scored whose chi-square is below CHI2_CUT,
+       each pair counted once, summed over lanes (from ID 0x4D540002)
 
 The bin edges reset to -3072, -2048, -1024, 0, 1024, 2048 and 3072. Counters are
 32 bits and saturate. Each per-segment counter shows the last segment that
 finished the phase it counts: ITS_TRACKS to TPC_SLICE_DROPS change when a segment
-closes, CANDIDATES_SCORED to LANE_CONTENTION_CYCLES when its scoring ends, and
-MATCHES when its trailer is sent. Since scoring of segment N+1 ends only after the
+closes, CANDIDATES_SCORED to LANE_CONTENTION_CYCLES and CANDIDATES_UNDER_CUT
+when its scoring ends, and MATCHES when its trailer is sent. Since scoring of segment N+1 ends only after the
 trailer of segment N, the scoring counters of segment N can be read from its
 trailer until the next scoring ends.
+
+CANDIDATES_UNDER_CUT counts the pairs of a segment, an ITS record and a TPC
+record inside the ITS track's slice and bin window, whose chi-square is below
+CHI2_CUT. These are the candidates of the segment, whether a store kept them or
+not. Every pair is scored in the first pass, so only the first pass is counted
+and the count does not depend on the number of passes, on contention or on
+LANES. It is the register to read when you tune CHI2_CUT, since
+CANDIDATES_SCORED counts every pair read, in every pass.
+
+The register exists from release 1.4 on, whose ID reads 0x4D540002. Release 1.3
+reads 0x4D540001 and has no register at 0x004D, so a read there completes with
+status 10. Read ID first if your software must serve both releases.
 
 Configuration commit
 --------------------

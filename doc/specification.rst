@@ -364,6 +364,16 @@ because the next ingest waits for the last arbitration. The figures of the test
 cases are in their run record.
 
 Scoring ends when the last pass ends. The scoring counters are snapshotted then.
+
+Each lane flags every record it scores whose pair is a candidate, that is, whose
+bin lies in the window and whose chi-square is below CHI2_CUT, before the pass
+interval is tested. In the first pass every ITS track is dispatched and every
+pair of the segment is scored once, so the dispatcher sums these flags over the
+lanes in the first pass only, and ignores them in later passes, which score
+pairs again. The sum is N above, the pairs under the cut, each counted once. It
+is snapshotted with the other scoring counters as CANDIDATES_UNDER_CUT, which
+release 1.4 (ID 0x4D540002) adds. Release 1.3 (ID 0x4D540001) has no such
+counter.
 In a segment of one pass the next ingest opens at once. In a segment of several
 passes it opens when the arbitration of the last pass has ended, because that
 arbitration uses the other directory copy (see Arbitration).
