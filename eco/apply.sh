@@ -12,6 +12,15 @@ out=$1
 # Apply in this order, since the test cases and the bench follow the model
 patches="rtl model cases tb"
 
+# Refuse a patch that the order leaves out
+for file in "$root"/eco/*.patch; do
+  name=$(basename "$file" .patch)
+  if ! grep -qw "$name" <<< "$patches"; then
+    echo "apply: eco/$name.patch is not in the patch order"
+    exit 1
+  fi
+done
+
 # Copy the frozen sources
 mkdir -p "$out"
 rm -rf "$out/rtl" "$out/model" "$out/tb" "$out/tests" "$out/design.json"
@@ -30,15 +39,6 @@ for name in $patches; do
   if grep -qiE "fuzz|reject|FAILED" <<< "$log"; then
     echo "$log"
     echo "apply: $name.patch did not apply cleanly"
-    exit 1
-  fi
-done
-
-# Every patch under eco/ must be in the list above
-for file in "$root"/eco/*.patch; do
-  name=$(basename "$file" .patch)
-  if ! grep -qw "$name" <<< "$patches"; then
-    echo "apply: eco/$name.patch is not in the patch order"
     exit 1
   fi
 done
