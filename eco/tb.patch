@@ -127,7 +127,26 @@ diff -ruN a/tb/mancos_tm_tb.sv b/tb/mancos_tm_tb.sv
      $display("case %s", case_dir);
  
      lines = data_lines({case_dir, "/counts.hex"});
-@@ -1024,10 +1029,10 @@
+@@ -1014,6 +1019,18 @@
+     if (held && status[15:8] !== segment_number(k))
+       fail($sformatf("segment %0d: STATUS %h gives last closed segment %0d, expected %0d", k,
+                      status, status[15:8], segment_number(k)));
++    // Each lane scores at most one candidate a cycle, and every pair under
++    // the cut is scored in the first pass.
++    if (longint'(value[CNT_CANDIDATES_SCORED]) > lanes * longint'(value[CNT_SCORING_CYCLES]) ||
++        longint'(value[CNT_LANE_BUSY]) > lanes * longint'(value[CNT_SCORING_CYCLES]))
++      fail($sformatf("segment %0d: CANDIDATES_SCORED %0d or LANE_BUSY_CYCLES %0d above LANES %0d x SCORING_CYCLES %0d",
++                     k, value[CNT_CANDIDATES_SCORED], value[CNT_LANE_BUSY], lanes,
++                     value[CNT_SCORING_CYCLES]));
++    if (value[CNT_LANE_CONTENTION] > value[CNT_LANE_BUSY] ||
++        value[CNT_UNDER_CUT] > value[CNT_CANDIDATES_SCORED])
++      fail($sformatf("segment %0d: LANE_CONTENTION_CYCLES %0d above LANE_BUSY_CYCLES %0d, or CANDIDATES_UNDER_CUT %0d above CANDIDATES_SCORED %0d",
++                     k, value[CNT_LANE_CONTENTION], value[CNT_LANE_BUSY], value[CNT_UNDER_CUT],
++                     value[CNT_CANDIDATES_SCORED]));
+     if (check_contention) begin
+       if (value[CNT_CANDIDATES_SCORED] !== value[CNT_LANE_BUSY])
+         fail($sformatf("segment %0d: CANDIDATES_SCORED %0d differs from LANE_BUSY_CYCLES %0d", k,
+@@ -1024,10 +1041,10 @@
      end
      candidates_total += value[CNT_CANDIDATES_SCORED];
      scoring_cycles_total += value[CNT_SCORING_CYCLES];
@@ -142,7 +161,7 @@ diff -ruN a/tb/mancos_tm_tb.sv b/tb/mancos_tm_tb.sv
    endtask
  
    // STATUS, counters and staging registers as a reset leaves them
-@@ -1190,12 +1195,13 @@
+@@ -1190,12 +1207,13 @@
      ring.write_expect(REG_STATUS, 32'hFFFF_FFFF, STATUS_NO_REGISTER);
      for (int i = 0; i < COUNTERS; i += 4)
        ring.write_expect(REG_COUNTER_FIRST + 16'(i), 32'h0000_0055, STATUS_NO_REGISTER);
@@ -157,7 +176,7 @@ diff -ruN a/tb/mancos_tm_tb.sv b/tb/mancos_tm_tb.sv
                   16'h0100, 16'h1010, 16'h4011, 16'h8000, 16'hFFFF};
      foreach (unmapped[i]) begin
        ring.read_expect_status(unmapped[i], STATUS_NO_REGISTER, read_data);
-@@ -1649,6 +1655,92 @@
+@@ -1649,6 +1667,92 @@
      check_counters(1, 1'b0);
    endtask
  
@@ -250,7 +269,7 @@ diff -ruN a/tb/mancos_tm_tb.sv b/tb/mancos_tm_tb.sv
    // Checks at the end of every test
    task automatic end_of_test();
      wait_clk(300);
-@@ -1671,6 +1763,8 @@
+@@ -1671,6 +1775,8 @@
        "workload", "limits", "overflow", "contention_free", "commit", "align", "ring", "full", "shared",
        "boundary", "pass_reset":
          case_name = test_name;
@@ -259,7 +278,7 @@ diff -ruN a/tb/mancos_tm_tb.sv b/tb/mancos_tm_tb.sv
        default:
          case_name = "basic";
      endcase
-@@ -1708,7 +1802,8 @@
+@@ -1708,7 +1814,8 @@
  
    task automatic run_test();
      case (test_name)
@@ -269,7 +288,7 @@ diff -ruN a/tb/mancos_tm_tb.sv b/tb/mancos_tm_tb.sv
        "limits":          test_limits();
        "workload":        test_workload();
        "align":           test_align();
-@@ -1720,6 +1815,7 @@
+@@ -1720,6 +1827,7 @@
        end
        "both_resets":     test_both_resets();
        "pass_reset":      test_pass_reset();
@@ -277,7 +296,7 @@ diff -ruN a/tb/mancos_tm_tb.sv b/tb/mancos_tm_tb.sv
        default:           fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -1748,6 +1844,8 @@
+@@ -1748,6 +1856,8 @@
  
      if (!$value$plusargs("test=%s", list))
        list = "basic";
