@@ -76,7 +76,11 @@ holds CANDIDATES_UNDER_CUT for every segment, and the counter is compared
 wherever the bench reads the counters after a trailer, for segments of one pass
 and of several passes alike. The register map test expects a refused write at
 0x004D and moves its unmapped probe to 0x004E, and every read of the cleared
-state after a reset includes the counter.
+state after a reset includes the counter. After every held trailer the bench
+also bounds CANDIDATES_SCORED and LANE_BUSY_CYCLES by LANES times
+SCORING_CYCLES, LANE_CONTENTION_CYCLES by LANE_BUSY_CYCLES and
+CANDIDATES_UNDER_CUT by CANDIDATES_SCORED. The first bound catches a scoring
+cycle count that is too low, which the workload's figure alone let pass.
 
 Two tests are added, each in an existing run, since the bench may have twelve
 runs at most:
@@ -114,7 +118,8 @@ clear. Run it in the patched copy::
     cd build/mancos_tm_eco1/src/tb/formal && sby -f tm_event_counter.sby
 
 It takes about 5 s (abc pdr, with z3 for the traces), and its cover task
-reaches the step onto the limit and the hold there. The register that
+reaches the step onto the limit and the hold there. A copy of the counter
+whose output no longer holds at the limit fails the proof. The register that
 snapshots the count at scoring end is a plain copy and is not part of the
 proof.
 
