@@ -150,6 +150,8 @@ gds: $(BUILD_DIR)/6_final.gds
 eco-gds: $(BUILD_DIR)/7_eco.gds
 
 # Hand-off views of the ECO database
+# FINAL names the layout of the views and the checks in BUILD_DIR, the ECO round's by default.
+export FINAL ?= 7_eco
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := SS TT FF
 view_libs = $($(patsubst SS,SLOW,$(patsubst TT,TYPICAL,$(patsubst FF,FAST,$(1))))_LIB_FILES)
@@ -164,28 +166,28 @@ $(VIEWS_DIR):
 	@mkdir -p $@
 
 # Link the layout and netlist of the final database
-$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/7_eco.gds | $(VIEWS_DIR)
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/$(FINAL).gds | $(VIEWS_DIR)
 	@ln -f $< $@ 2>/dev/null || cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/7_eco.v | $(VIEWS_DIR)
+$(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/$(FINAL).v | $(VIEWS_DIR)
 	@ln -f $< $@ 2>/dev/null || cp $< $@
 
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/7_eco.spef | $(VIEWS_DIR)
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/$(FINAL).spef | $(VIEWS_DIR)
 	@ln -f $< $@ 2>/dev/null || cp $< $@
 
 # Abstract
-$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/7_eco.odb flow/views_lef.tcl | $(VIEWS_DIR) $(LOG_DIR)
+$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(FINAL).odb flow/views_lef.tcl | $(VIEWS_DIR) $(LOG_DIR)
 	$(call step,abstract,8_views_lef,$(call LAYOUT_SCRIPT,flow/views_lef.tcl))
 
 # Clock arrival at the port registers, one corner a session
-$(VIEWS_DIR)/arrival_%.txt: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.spef $(SDC_FILE) flow/views_arrival.tcl \
+$(VIEWS_DIR)/arrival_%.txt: $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).spef $(SDC_FILE) flow/views_arrival.tcl \
   flow/clock_leads.tcl | $(VIEWS_DIR) $(LOG_DIR)
 	$(call step,arrival $*,8_views_arrival_$*,VIEW_CORNER=$* VIEW_LIB_FILES="$(call view_libs,$*)" \
 	  $(call LAYOUT_SCRIPT,flow/views_arrival.tcl))
 
 # Constraints that stand alone, and those of the timing model
-VIEW_DATABASE = $(patsubst $(CURDIR)/%,%,$(BUILD_DIR))/7_eco.odb
+VIEW_DATABASE = $(patsubst $(CURDIR)/%,%,$(BUILD_DIR))/$(FINAL).odb
 $(VIEWS_DIR)/$(DESIGN)_func_%.sdc $(VIEWS_DIR)/$(DESIGN)_shift_%.sdc $(VIEWS_DIR)/model_%.sdc: \
   $(VIEWS_DIR)/arrival_%.txt scripts/handoff_sdc.py $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 	@for mode in func shift; do \
@@ -196,7 +198,7 @@ $(VIEWS_DIR)/$(DESIGN)_func_%.sdc $(VIEWS_DIR)/$(DESIGN)_shift_%.sdc $(VIEWS_DIR
 	  --out $(VIEWS_DIR)/model_$*.sdc --no-driving-cell > /dev/null
 
 # Timing model, one corner a session
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/model_%.sdc $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.spef flow/views.tcl \
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/model_%.sdc $(BUILD_DIR)/$(FINAL).odb $(BUILD_DIR)/$(FINAL).spef flow/views.tcl \
   | $(LOG_DIR)
 	$(call step,timing model $*,8_views_model_$*,VIEW_CORNER=$* VIEW_LIB_FILES="$(call view_libs,$*)" \
 	  VIEW_SDC=$< $(call LAYOUT_SCRIPT,flow/views.tcl))
@@ -210,8 +212,8 @@ views: $(VIEW_FILES)
 TIMER_SESSION = $(PIN_CORES) sta -no_init -no_splash -exit
 VIEWS_UNDER_CHECK ?= $(VIEWS_DIR)
 .PHONY: check-lef check-liberty check-sdc check-views
-check-lef: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/7_eco.def
-	$(PYTHON) scripts/check_lef.py --lef $(VIEWS_UNDER_CHECK)/$(DESIGN).lef --def $(BUILD_DIR)/7_eco.def
+check-lef: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(FINAL).def
+	$(PYTHON) scripts/check_lef.py --lef $(VIEWS_UNDER_CHECK)/$(DESIGN).lef --def $(BUILD_DIR)/$(FINAL).def
 
 check-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/model_$(corner).sdc)
 	@failed=""; for corner in $(VIEW_CORNERS); do \
@@ -287,9 +289,7 @@ sim:
 	$(PYTHON) scripts/bench_runs.py --design design.json --command "$(SIM_COMMAND)" --out build/sim
 
 # Checks that the sign-off does not measure
-# FINAL names the layout under check in BUILD_DIR, the ECO round's by default.
 CHECK_DIR := $(BUILD_DIR)/checks
-FINAL ?= 7_eco
 LATEST_DEF = $(firstword $(wildcard $(BUILD_DIR)/$(FINAL).def $(BUILD_DIR)/6_final.def) $(BUILD_DIR)/3_place.def)
 SCAN_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/$(FINAL).v $(BUILD_DIR)/6_final.v) $(BUILD_DIR)/3_place.v)
 FLOORPLAN_DEF ?= $(BUILD_DIR)/2_1_floorplan.def
@@ -435,6 +435,7 @@ ci:
 	@$(MAKE) --no-print-directory equiv NETLIST=$(BUILD_DIR)/7_eco.v
 	@echo "== ci: the functional ECO of release 1.4, its function checks, route check and proof"
 	@$(MAKE) --no-print-directory eco1-function
+	@$(MAKE) --no-print-directory eco1-saturation
 	@$(MAKE) --no-print-directory eco1
 	@$(MAKE) --no-print-directory check-route $(ECO_CHECK_SETTINGS)
 	@$(MAKE) --no-print-directory eco1-equiv

@@ -104,10 +104,21 @@ eco1-function: $(ECO_SRC)/.applied
 eco1-equiv:
 	@$(MAKE) --no-print-directory equiv $(ECO_CHECK_SETTINGS)
 
-# Every project check on the ECO database
+# Proof that the new counter saturates, which no bench run can reach
+.PHONY: eco1-saturation
+eco1-saturation: $(ECO_SRC)/.applied
+	@echo "== eco1 saturation: proof and cover of the event counter, in $(ECO_SRC)/tb/formal"
+	cd $(ECO_SRC)/tb/formal && $(PIN_CORES) sby -f tm_event_counter.sby
+
+# Every project check on the ECO database, and the saturation proof
 .PHONY: eco1-checks
 eco1-checks:
-	@$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS)
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS) || status=1; \
+	if $(MAKE) --no-print-directory eco1-saturation > $(ECO_BUILD_DIR)/logs/eco1_saturation.log 2>&1; then \
+	  echo "== eco1 saturation: pass"; else tail -n 20 $(ECO_BUILD_DIR)/logs/eco1_saturation.log; \
+	  echo "== eco1 saturation: FAIL"; status=1; fi; \
+	exit $$status
 
 # Sign-off of the ECO database and its project checks
 .PHONY: eco1-signoff
@@ -116,3 +127,13 @@ eco1-signoff:
 	$(PIN_CORES) signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
+
+# Hand-off views of the ECO database and their checks
+ECO_VIEW_SETTINGS = BUILD_DIR=$(ECO_BUILD_DIR) VERILOG_FILES="$(ECO_VERILOG_FILES)" FINAL=$(ECO_FINAL)
+
+.PHONY: eco1-views eco1-check-views
+eco1-views:
+	@$(MAKE) --no-print-directory views $(ECO_VIEW_SETTINGS)
+
+eco1-check-views:
+	@$(MAKE) --no-print-directory check-views $(ECO_VIEW_SETTINGS)

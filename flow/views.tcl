@@ -3,7 +3,7 @@
 # Read one corner only
 # With several corners in one session the fast model takes the slow clock to
 # output, which hides hold at the top, so each corner is a session of its own.
-read_db $::env(BUILD_DIR)/7_eco.odb
+read_db $::env(BUILD_DIR)/$::env(FINAL).odb
 set_thread_count $::env(THREADS)
 set corner $::env(VIEW_CORNER)
 foreach lib $::env(VIEW_LIB_FILES) {
@@ -15,7 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # A timing model counts the clock port's driving cell into every arc, which
 # makes hold at the top look 20 to 25 ps better than flat timing does.
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(BUILD_DIR)/7_eco.spef
+read_spef $::env(BUILD_DIR)/$::env(FINAL).spef
 report_worst_slack -max
 report_worst_slack -min
 

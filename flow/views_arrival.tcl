@@ -1,6 +1,6 @@
 # Clock arrival at the port registers
 
-read_db $::env(BUILD_DIR)/7_eco.odb
+read_db $::env(BUILD_DIR)/$::env(FINAL).odb
 set_thread_count $::env(THREADS)
 set corner $::env(VIEW_CORNER)
 foreach lib $::env(VIEW_LIB_FILES) {
@@ -10,7 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] clock_leads.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(BUILD_DIR)/7_eco.spef
+read_spef $::env(BUILD_DIR)/$::env(FINAL).spef
 
 # Collect the register clock pins of the tree
 # Macros and clock gates are no sinks of the tree, so they are left out.

@@ -1,12 +1,12 @@
 # Port timing of the block for the timing model check
 
-read_db $::env(BUILD_DIR)/7_eco.odb
+read_db $::env(BUILD_DIR)/$::env(FINAL).odb
 foreach lib $::env(CHECK_LIB_FILES) {
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(CHECK_SDC)
-read_spef $::env(BUILD_DIR)/7_eco.spef
+read_spef $::env(BUILD_DIR)/$::env(FINAL).spef
 puts "check_liberty: session at $::env(CHECK_CORNER) read"
 
 # Leave out uncertainty, which a model does not hold
