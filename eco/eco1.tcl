@@ -108,6 +108,19 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
+# Record the base's clock latency at every register at SS
+proc clock_latencies {} {
+  set found {}
+  foreach pin [register_clock_pins] {
+    set latency [rise_latency_at 0 $pin]
+    if {$latency ne ""} {
+      dict set found [get_full_name $pin] $latency
+    }
+  }
+  return $found
+}
+set latencies_before [clock_latencies]
+
 remove_fillers
 set cells_before [cell_states]
 set pins_before [net_pins]
@@ -908,6 +921,25 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco1_hold.rpt
 report_checks -path_delay max -through [get_nets -hierarchical *eco1_net_*] -group_path_count 5 \
   > $reports/eco1_patch_setup.rpt
+set latencies_after [clock_latencies]
+set largest 0.0
+set largest_pin ""
+set shifted 0
+dict for {pin latency} $latencies_before {
+  if {![dict exists $latencies_after $pin]} {
+    continue
+  }
+  set change [expr {[dict get $latencies_after $pin] - $latency}]
+  if {abs($change) > 1.0} {
+    incr shifted
+  }
+  if {abs($change) > abs($largest)} {
+    set largest $change
+    set largest_pin $pin
+  }
+}
+puts "eco1: clock latency at SS of [dict size $latencies_before] base registers: $shifted moved by more than 1 ps,\
+  the most [format %.1f $largest] ps at $largest_pin"
 set outside [report_macro_leads $reports/eco1_macro_clocks.rpt [macro_input_registers] 40.0 60.0]
 puts "eco1: $outside macros outside a lead of 40 to 60 ps"
 report_port_skew eco1

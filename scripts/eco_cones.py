@@ -102,6 +102,7 @@ class Netlist:
         self.sequential = sequential
         self.directions = directions
         self.values = {}
+        self.sparse_values = {}
         progress(f"{label}: {len(self.master)} instances, {len(nets)} nets, {len(self.ports)} ports")
 
     def is_combinational(self, instance):
@@ -109,35 +110,36 @@ class Netlist:
         return master not in self.sequential and bool(self.functions.get(master))
 
     # Value of a net over the random patterns; registers, macros and ports are leaves
-    def value(self, net):
-        if net in self.values:
-            return self.values[net]
+    def value(self, net, sparse=False):
+        values = self.sparse_values if sparse else self.values
+        if net in values:
+            return values[net]
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.values:
+            if current in values:
                 stack.pop()
                 continue
             source = self.driver.get(current)
             if source is None or not self.is_combinational(source[0]):
-                self.values[current] = leaf_value(self.leaf_name(current))
+                values[current] = leaf_value(self.leaf_name(current), sparse)
                 stack.pop()
                 continue
             instance, pin = source
             inputs = [(name, connected) for name, connected in self.pins[instance].items()
                       if self.directions[self.master[instance]].get(name) == "INPUT"]
-            missing = [connected for _, connected in inputs if connected not in self.values]
+            missing = [connected for _, connected in inputs if connected not in values]
             if missing:
                 stack.extend(missing)
                 continue
-            values = {name: self.values[connected] for name, connected in inputs}
+            pins = {name: values[connected] for name, connected in inputs}
             function = self.functions[self.master[instance]][pin]
             try:
-                self.values[current] = compiled(function)(defaultdict(int, values))
+                values[current] = compiled(function)(defaultdict(int, pins))
             except Exception as error:
                 raise LayoutError(f"{instance}: function {function} not evaluated: {error}")
             stack.pop()
-        return self.values[net]
+        return values[net]
 
     # Name of a leaf, the same in both netlists for the same source
     def leaf_name(self, net):
@@ -164,24 +166,26 @@ def compiled(function):
     return _COMPILED[function]
 
 
-def leaf_value(name):
+# Random value of a leaf: even patterns, or sparse ones that hold each leaf at 1 one time in eight
+# Sparse patterns find a decode that needs several selects at 0 together. They serve only to find
+# changed registers: nets are merged on even patterns alone, since a proof on sparse merges failed.
+# The base's scan flops drive QN as the synthesized ones do, so both netlists name the same pin.
+def leaf_value(name, sparse=False):
     if name == "constant:0" or name.startswith("undriven:"):
         return 0
     if name == "constant:1":
         return MASK
-    # Half the patterns are even, and half hold each leaf at 1 one time in eight, so that a decode
-    # that needs several selects at 0 together is seen too. The base's scan flops drive QN as the
-    # synthesized ones do, so both netlists name the same pin.
     seed = name.encode()
     words = []
-    for index in range(4):
-        blocks = [hashlib.sha256(seed + bytes([index]) + counter.to_bytes(4, "little")).digest()
-                  for counter in range(WIDTH // 512)]
-        words.append(int.from_bytes(b"".join(blocks), "little"))
-    half = WIDTH // 2
-    even = words[0] & ((1 << half) - 1)
-    sparse = words[1] & words[2] & words[3] & ((1 << half) - 1)
-    return (even | (sparse << half)) & MASK
+    for index in range(3 if sparse else 1):
+        salt = bytes([index]) if index else b""
+        blocks = [hashlib.sha256(seed + salt + counter.to_bytes(4, "little")).digest()
+                  for counter in range(WIDTH // 256)]
+        words.append(int.from_bytes(b"".join(blocks), "little") & MASK)
+    value = MASK
+    for word in words:
+        value &= word
+    return value
 
 
 def family(master):
@@ -260,7 +264,8 @@ def main():
             base_net = base.pins[name].get(pin)
             if new_net is None or base_net is None:
                 sys.exit(f"eco_cones: {name}/{pin} unconnected in one netlist")
-            if new.value(new_net) != base.value(base_net):
+            if new.value(new_net) != base.value(base_net) or \
+                    new.value(new_net, sparse=True) != base.value(base_net, sparse=True):
                 changed.append((name, pin))
     progress(f"{len(changed)} register inputs changed: {' '.join(f'{n}/{p}' for n, p in changed[:40])}")
 
