@@ -443,3 +443,80 @@ the findings that only the flipped row raised are closed by its removal.
      - minor
      - Corrected to 312 mW.
      - this page
+
+Release 1.4 review
+------------------
+
+The functional ECO that adds CANDIDATES_UNDER_CUT was reviewed against the
+requirements, the specification's change and the ECO plan, on the first ECO
+round (r26). The cases worked were a segment of several passes, a reset in
+mid-segment (rst_n and ring_rst_n apart), a ring read on the cycle the snapshot
+is taken, scan and clock of the new registers, and the read path's timing. The
+reviewer ran the patched bench (every run passed) and timed both databases in
+sessions of their own. No functional fault was found. The counting in the first
+pass, the reset values, the read on the snapshot edge (the old value is read,
+as for CANDIDATES_SCORED) and the unmapped probe at 0x004E were worked through
+without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Any ring read: the read data registers kept +1.4 ps of setup at SS in the
+       flow, against +93.0 ps in release 1.3. The copied cones hung their loads
+       on base nets (the inverter of a read select went from 5 to 17 loads, and
+       base read paths through it lost 47 ps), and the repair may not resize
+       base cells.
+     - serious
+     - A base gate that gets two new loads or more, or more than six loads in
+       all, drives its new loads through a buffer of their own, and the repair
+       of the patch keeps 20 ps of setup margin. The read data registers then
+       keep +42.0 ps in the flow (r27).
+     - r27 (ECO round, slack at every patched end); sign-off slack in r28
+   * - E2
+     - The new counter's paths kept +4.7 ps (snapshot) and +8.1 ps (counter) in
+       the flow, against +94.8 and +140 ps for the base counters. The new clock
+       gate was tapped by distance and launched the counter 30 ps later than
+       the base counters' gates do.
+     - serious
+     - The new gate is clocked from the clock net of the base gate whose name
+       ends alike (the gate of the second scoring counter), through a buffer of
+       that gate's first-stage cell, and the patch is repaired with 20 ps of
+       margin. The counter paths then keep +63.0 ps and the snapshot +69.4 ps
+       (r27).
+     - r27; sign-off slack and clocks in r28
+   * - E3
+     - The new flops on the snapshot gate's leaves lengthened those nets and
+       moved base clock latencies (5.2 ps at scoring_cycles[0] in r26), which
+       the frozen clock_tree check does not see.
+     - minor
+     - Not changed. The ECO round now reports the largest latency change at a
+       base register at SS: 13.2 ps at scoring_cycles[31] in r27, with hold and
+       setup at every base end still met in the flow.
+     - ECO log (latency line); sign-off slack and clocks in r28
+   * - E4
+     - All 70 new flops went into one chain after position 464, so that chain
+       held 1,830 stages against about 1,760, and the floorplan check's balance
+       rule failed.
+     - minor
+     - The new flops are shared out over the clk chains so that they stay
+       within one stage of each other, each flop to the nearest chain that
+       still has room, each share as one run after its chain's nearest stage.
+     - check-floorplan and scan-check on the ECO database (r27, r28)
+   * - E5
+     - The changed registers were found on even random patterns, on which a
+       decode that needs several selects at 0 is nearly never seen (a read of
+       0x004D now answers status 00, which showed only through the write case).
+       A missed register would fail the proof without saying which it is.
+     - minor
+     - The changed registers are also compared on sparse patterns (each leaf at
+       1 one time in eight). Merging nets by sparse patterns as well gave a
+       netlist whose proof ended undecided, so nets are merged on even patterns
+       alone; the three-step proof decides every ECO netlist.
+     - make eco1-equiv (three steps, exit 0) in CI and make signoff

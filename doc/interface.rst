@@ -431,9 +431,9 @@ The bin edges reset to -3072, -2048, -1024, 0, 1024, 2048 and 3072. Counters are
 32 bits and saturate. Each per-segment counter shows the last segment that
 finished the phase it counts: ITS_TRACKS to TPC_SLICE_DROPS change when a segment
 closes, CANDIDATES_SCORED to LANE_CONTENTION_CYCLES and CANDIDATES_UNDER_CUT
-when its scoring ends, and MATCHES when its trailer is sent. Since scoring of segment N+1 ends only after the
-trailer of segment N, the scoring counters of segment N can be read from its
-trailer until the next scoring ends.
+when its scoring ends, and MATCHES when its trailer is sent. Since scoring of
+segment N+1 ends only after the trailer of segment N, the scoring counters of
+segment N can be read from its trailer until the next scoring ends.
 
 CANDIDATES_UNDER_CUT counts the pairs of a segment, an ITS record and a TPC
 record inside the ITS track's slice and bin window, whose chi-square is below

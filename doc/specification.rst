@@ -374,6 +374,7 @@ pairs again. The sum is N above, the pairs under the cut, each counted once. It
 is snapshotted with the other scoring counters as CANDIDATES_UNDER_CUT, which
 release 1.4 (ID 0x4D540002) adds. Release 1.3 (ID 0x4D540001) has no such
 counter.
+
 In a segment of one pass the next ingest opens at once. In a segment of several
 passes it opens when the arbitration of the last pass has ended, because that
 arbitration uses the other directory copy (see Arbitration).
