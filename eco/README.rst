@@ -39,6 +39,100 @@ Patches
 point into ``build/mancos_tm_eco1/src/``, and the sign-off resolves these paths
 from the project's root, as it does every path of a design description.
 
+ECO round
+---------
+
+``make eco1`` builds the release 1.4 database from the release 1.3 one, which
+``make route eco eco-gds`` builds first and which it leaves as it is. Its steps
+and outputs, all under ``build/mancos_tm_eco1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Output
+   * - Patched copy of the sources
+     - ``eco/apply.sh``
+     - ``src/``
+   * - Synthesis of the patched RTL by the release 1.3 script
+     - the synthesis script in ``tools/``
+     - ``1_synth.v``
+   * - Changed registers and their cones
+     - ``scripts/eco_cones.py``
+     - ``eco1_patch.json``, ``eco1_patch.tcl``
+   * - Edit, placement, clocks, scan, repair and routing on the routed database
+     - ``eco/eco1.tcl``
+     - ``8_eco1.odb``, ``.def``, ``.v``, ``.spef``, ``reports/scan_chains.txt``,
+       ``reports/eco1_changes.txt``
+   * - GDS
+     - ``flow/gds.py``
+     - ``8_eco1.gds``
+
+The cone script reads the routed netlist of release 1.3 and the patched
+synthesis. It simulates both on random values at the registers, ports and
+macro outputs, which the two netlists share by name, and takes as changed every
+register or clock gate whose input differs on even or on sparse patterns. It
+then copies the fan-in cone of each changed and new register from the patched
+synthesis and reuses every base net whose value on the even patterns equals a
+cone net's, so that only logic that the base lacks is added. Gate and net names
+of the copy are new (``eco1_cell_N``, ``eco1_net_N``); register names are the
+synthesis's. For this patch that is the read data and status registers of the
+configuration block, 34 inputs, and 71 new registers and clock gates.
+
+The ECO round then, with every base cell locked in place:
+
+- creates the gates, the new flops as scan flops and the new clock gate, and
+  reconnects the changed register inputs;
+- removes the gates that drive nothing any more (61 for this patch: bits 0 and
+  1 of the read data, which carry the new ID, the status, and repair buffers of
+  the old read data inputs);
+- places each new cell at the mean of its neighbours, moves new loads of
+  buffered base nets to the nearest copy, and gives the new loads of a loaded
+  base gate a buffer of their own;
+- clocks each new flop from the nearest leaf of its gate, and the new clock
+  gate from the clock net of the base gate whose name ends alike, through a
+  buffer of that gate's first-stage cell;
+- shares the new flops out over the clk scan chains within one stage of
+  balance, each to the nearest chain with room, and writes the chain list;
+- repairs only the new and changed nets (20 ps of setup and 12 ps of hold
+  margin), legalizes the new cells, and routes incrementally, twice, the second
+  time on the first round's extraction;
+- fills the rows again, writes the layout and the changes report (cells added,
+  removed, moved, resized, nets rerouted), and reports the largest clock
+  latency change at a base register.
+
+``signoff/mancos_tm_eco1.toml`` signs the result off against the same limits.
+Its ``[frozen]`` table holds the release 1.3 DEF as the start and keeps ports,
+pins, pin order, outline, placement, the clock tree and layers M8, M9 and V8;
+the except list names the removed cells of the patched cones, the new sinks
+and the new clock gate with its buffer. Its goals are the ECO's own targets.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make eco1``
+     - the ECO round and its GDS, after the release 1.3 database
+   * - ``make eco1-function``
+     - the sign-off's lock, design, bench, coverage and mutant checks on the
+       patched design
+   * - ``make eco1-equiv``
+     - the three-step proof of the ECO netlist against the patched RTL
+   * - ``make eco1-checks``
+     - every project check on the ECO database, and the saturation proof
+   * - ``make eco1-views``, ``make eco1-check-views``
+     - the hand-off views of the ECO database and their checks
+   * - ``make eco1-signoff``
+     - the sign-off of the ECO database and ``eco1-checks``
+   * - ``make signoff``
+     - both databases from an empty build, each signed off with its project
+       checks, the two side by side on cores of their own
+
 Applying the patches
 --------------------
 
