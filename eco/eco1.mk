@@ -121,10 +121,12 @@ eco1-checks:
 	exit $$status
 
 # Sign-off of the ECO database and its project checks
+# ECO_SIGNOFF_FLAGS lets one of the two runs in make signoff record its figures alone.
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: eco1-signoff
 eco1-signoff:
 	@status=0; \
-	$(PIN_CORES) signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(PIN_CORES) signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
