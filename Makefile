@@ -397,9 +397,12 @@ equiv: $(BUILD_DIR)/1_synth.v $(NETLIST) | $(LOG_DIR)
 include eco/eco1.mk
 
 # Whole sign-off from an empty build: the flow to GDS with its ECO round and the functional ECO, then the
-# sign-off command and every project check on each database, the two side by side on cores of their own,
-# each run even when the sign-off or another check fails; any failure fails the target
+# sign-off command and every project check on each database, each run even when the sign-off or another
+# check fails; any failure fails the target
+# The two databases are signed off one after the other. Side by side at 6 jobs each, on 47 GB, the
+# kernel killed one sign-off for memory (r28); SIGNOFF_SIDE_BY_SIDE=1 runs them so on cores of their own.
 .PHONY: signoff signoff-base
+SIGNOFF_SIDE_BY_SIDE ?= 0
 BASE_SIGNOFF_CORES ?= 0-6
 ECO_SIGNOFF_CORES ?= 7-13
 # The ECO round extracts the layout itself here, so ECO_SPEF is cleared.
@@ -408,12 +411,17 @@ signoff:
 	@env -u ECO_SPEF $(MAKE) --no-print-directory route eco-gds
 	@$(MAKE) --no-print-directory eco1
 	@status=0; \
-	(set -o pipefail; $(MAKE) --no-print-directory signoff-base CORES=$(BASE_SIGNOFF_CORES) 2>&1 | sed -u 's/^/base: /') & \
-	base=$$!; \
-	(set -o pipefail; $(MAKE) --no-print-directory eco1-signoff CORES=$(ECO_SIGNOFF_CORES) 2>&1 | sed -u 's/^/eco1: /') & \
-	eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	  (set -o pipefail; $(MAKE) --no-print-directory signoff-base CORES=$(BASE_SIGNOFF_CORES) 2>&1 | sed -u 's/^/base: /') & \
+	  base=$$!; \
+	  (set -o pipefail; $(MAKE) --no-print-directory eco1-signoff CORES=$(ECO_SIGNOFF_CORES) 2>&1 | sed -u 's/^/eco1: /') & \
+	  eco=$$!; \
+	  wait $$base || status=1; \
+	  wait $$eco || status=1; \
+	else \
+	  $(MAKE) --no-print-directory signoff-base || status=1; \
+	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
+	fi; \
 	exit $$status
 
 signoff-base:
