@@ -131,7 +131,7 @@ Make targets
      - the sign-off of the ECO database and ``eco1-checks``
    * - ``make signoff``
      - both databases from an empty build, each signed off with its project
-       checks, the two side by side on cores of their own
+       checks, one after the other (side by side with ``SIGNOFF_SIDE_BY_SIDE=1``)
 
 Applying the patches
 --------------------
