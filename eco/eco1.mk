@@ -114,6 +114,7 @@ eco1-saturation: $(ECO_SRC)/.applied
 .PHONY: eco1-checks
 eco1-checks:
 	@status=0; \
+	$(MAKE) --no-print-directory $(BASE_BUILD_DIR)/2_1_floorplan.def || status=1; \
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS) || status=1; \
 	if $(MAKE) --no-print-directory eco1-saturation > $(ECO_BUILD_DIR)/logs/eco1_saturation.log 2>&1; then \
 	  echo "== eco1 saturation: pass"; else tail -n 20 $(ECO_BUILD_DIR)/logs/eco1_saturation.log; \
