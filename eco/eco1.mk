@@ -140,3 +140,18 @@ eco1-views:
 
 eco1-check-views:
 	@$(MAKE) --no-print-directory check-views $(ECO_VIEW_SETTINGS)
+
+# Picture of the ECO's cells on the layout, for the release record
+# The picture needs the GUI, which ends with status 0 even on an error, so the log and the file are checked.
+.PHONY: eco1-picture
+eco1-picture:
+	@test -s $(ECO_BUILD_DIR)/$(ECO_FINAL).def || { echo "eco1-picture: no $(ECO_BUILD_DIR)/$(ECO_FINAL).def"; exit 1; }
+	@mkdir -p $(ECO_BUILD_DIR)/reports $(ECO_BUILD_DIR)/logs
+	@rm -f $(ECO_BUILD_DIR)/reports/eco1_cells.png
+	PICTURE_DEF=$(ECO_BUILD_DIR)/$(ECO_FINAL).def PICTURE_FILE=$(ECO_BUILD_DIR)/reports/eco1_cells.png \
+	  PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(PIN_CORES) openroad -no_splash -gui -exit eco/eco1_picture.tcl \
+	  > $(ECO_BUILD_DIR)/logs/eco1_picture.log 2>&1
+	@if grep -q "ERROR" $(ECO_BUILD_DIR)/logs/eco1_picture.log || ! test -s $(ECO_BUILD_DIR)/reports/eco1_cells.png; then \
+	  grep "ERROR" $(ECO_BUILD_DIR)/logs/eco1_picture.log; echo "== eco1 picture: not written"; exit 1; \
+	fi
+	@grep "^eco1_picture:" $(ECO_BUILD_DIR)/logs/eco1_picture.log | sed 's/^/   /'
