@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow or of a sign-off group. Setup figures are at the
 SS corner and hold figures the worst of SS and FF, with 5% OCV and the
 specification's uncertainty. A record follows for every run that decided
-something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r25,
-written by ``make signoff SIGNOFF_FLAGS=--record``.
+something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r25
+(``mancos_tm``) and of the ECO database in r28 (``mancos_tm_eco1``), each
+written by a sign-off run with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +245,30 @@ written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0
      - 0
      - 20,220
+   * - r26 (:doc:`r26_eco_first_round`)
+     - 785fd34
+     - release 1.4 ECO round, frozen check, proof
+     - +1.37 (flow); read data +1.4
+     - 0
+     - +7.71 (flow)
+     - 0
+     - 0
+     - 
+   * - r27 (:doc:`r27_eco_review_fixes`)
+     - 70266bd
+     - release 1.4 ECO round after review, project checks, partial sign-off
+     - +1.44 (flow), +6.0 (sign-off)
+     - 0
+     - +7.71 (flow), +8.6 (sign-off)
+     - 0
+     - 0
+     - 20,290
+   * - r28 (:doc:`r28_release_eco1`)
+     - 3900d58
+     - release 1.3 and 1.4 databases, whole sign-off of each (PASS), project checks (pass), views, release run
+     - +1.44 (flow), +6.0 (sign-off)
+     - 0
+     - +7.71 (flow), +8.6 (sign-off)
+     - 0
+     - 0
+     - 20,290
