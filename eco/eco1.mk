@@ -13,7 +13,7 @@ ECO_OUTPUTS := $(foreach suffix,odb def v spef,$(ECO_BUILD_DIR)/$(ECO_FINAL).$(s
 
 # Settings of the project checks and the proof on the ECO database
 ECO_CHECK_SETTINGS = BUILD_DIR=$(ECO_BUILD_DIR) VERILOG_FILES="$(ECO_VERILOG_FILES)" FINAL=$(ECO_FINAL) \
-  NETLIST=$(ECO_BUILD_DIR)/$(ECO_FINAL).v EQUIV_DIR=$(CURDIR)/build/eqcheck_eco1 \
+  NETLIST=$(ECO_BUILD_DIR)/$(ECO_FINAL).v EQUIV_DIR=$(CURDIR)/build/equiv_eco1 \
   FLOORPLAN_DEF=$(BASE_BUILD_DIR)/2_1_floorplan.def PLACED_DEF=$(ECO_BUILD_DIR)/$(ECO_FINAL).def \
   CLOCK_CHECK_FLAGS="--db $(ECO_BUILD_DIR)/$(ECO_FINAL).odb --parasitics extract" \
   BANK_SPEF="slow=$(ECO_BUILD_DIR)/$(ECO_FINAL).spef fast=$(ECO_BUILD_DIR)/$(ECO_FINAL).spef" \
