@@ -357,7 +357,8 @@ floorplan-report: | $(REPORTS_DIR) $(LOG_DIR)
 
 # Every project check, each run even when one before it fails; each verdict is
 # printed and written to $(CHECK_DIR)/verdicts.txt, and any failure fails the target.
-PROJECT_CHECKS ?= equiv scan-check xcheck vt-check util-check clock-check bank-report check-floorplan check-route
+PROJECT_CHECKS ?= equiv scan-check xcheck vt-check util-check clock-check bank-report check-floorplan check-route \
+  saturation
 checks:
 	@mkdir -p $(CHECK_DIR); : > $(CHECK_DIR)/verdicts.txt; failed=""; \
 	for check in $(PROJECT_CHECKS); do \
@@ -371,7 +372,7 @@ checks:
 # The sign-off judges the ECO round's layout, so that is the one checked here.
 .PHONY: check-route
 check-route: $(BUILD_DIR)/$(FINAL).def
-	$(PYTHON) scripts/check_route.py --build $(BUILD_DIR) --design $(DESIGN) --pending signoff/pending $(ROUTE_CHECK_FLAGS)
+	$(PYTHON) scripts/check_route.py --build $(BUILD_DIR) --design $(DESIGN) --pending tb/pending $(ROUTE_CHECK_FLAGS)
 
 # Equivalence of a netlist with the RTL, by default the one that the sign-off judges
 # The RTL is proven against the synthesized netlist, and that against NETLIST in two steps.
@@ -393,38 +394,25 @@ equiv: $(BUILD_DIR)/1_synth.v $(NETLIST) | $(LOG_DIR)
 	$(call step,equiv layout,equiv_layout,$(EQUIV_LAYOUT_COMMAND))
 	@$(EQUIV_VERDICT) $(LOG_DIR)/equiv_layout.log
 
-# Functional ECO of release 1.4
-include eco/eco1.mk
+# Saturation proof and cover of the event counter
+# The proof's files name the bench models and the RTL by relative paths, so it
+# runs in a copy of tb/ and rtl/ and writes nothing into the sources.
+FORMAL_DIR := $(BUILD_DIR)/formal
+.PHONY: saturation
+saturation:
+	@rm -rf $(FORMAL_DIR); mkdir -p $(FORMAL_DIR)/tb
+	@cp -r tb/formal tb/models $(FORMAL_DIR)/tb/; cp -r rtl $(FORMAL_DIR)/
+	@echo "== saturation: proof and cover of the event counter, in $(FORMAL_DIR)/tb/formal"
+	cd $(FORMAL_DIR)/tb/formal && $(PIN_CORES) sby -f tm_event_counter.sby
 
-# Whole sign-off from an empty build: the flow to GDS with its ECO round and the functional ECO, then the
-# sign-off command and every project check on each database, each run even when the sign-off or another
-# check fails; any failure fails the target
-# The two databases are signed off one after the other. Side by side at 6 jobs each, on 47 GB, the
-# kernel killed one sign-off for memory (r28); SIGNOFF_SIDE_BY_SIDE=1 runs them so on cores of their own.
-.PHONY: signoff signoff-base
-SIGNOFF_SIDE_BY_SIDE ?= 0
-BASE_SIGNOFF_CORES ?= 0-6
-ECO_SIGNOFF_CORES ?= 7-13
+# Whole sign-off from an empty build: the flow to GDS with its ECO round, then the
+# sign-off command and every project check, each run even when the sign-off or
+# another check fails; any failure fails the target
 # The ECO round extracts the layout itself here, so ECO_SPEF is cleared.
+.PHONY: signoff
 signoff:
-	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR)
-	@env -u ECO_SPEF $(MAKE) --no-print-directory route eco-gds
-	@$(MAKE) --no-print-directory eco1
-	@status=0; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	  (set -o pipefail; $(MAKE) --no-print-directory signoff-base CORES=$(BASE_SIGNOFF_CORES) 2>&1 | sed -u 's/^/base: /') & \
-	  base=$$!; \
-	  (set -o pipefail; $(MAKE) --no-print-directory eco1-signoff CORES=$(ECO_SIGNOFF_CORES) 2>&1 | sed -u 's/^/eco1: /') & \
-	  eco=$$!; \
-	  wait $$base || status=1; \
-	  wait $$eco || status=1; \
-	else \
-	  $(MAKE) --no-print-directory signoff-base || status=1; \
-	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
-	fi; \
-	exit $$status
-
-signoff-base:
+	rm -rf $(BUILD_DIR)
+	@env -u ECO_SPEF $(MAKE) --no-print-directory route eco eco-gds
 	@status=0; \
 	$(PIN_CORES) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -433,20 +421,16 @@ signoff-base:
 # Continuous integration
 .PHONY: ci
 ci:
-	@echo "== ci: function checks, then the flow at full size through the ECO round and the functional ECO, $(THREADS) threads on cores $(CORES)"
+	@echo "== ci: function checks and the saturation proof, then the flow at full size through the ECO round, $(THREADS) threads on cores $(CORES)"
 	@$(MAKE) --no-print-directory function
+	@$(MAKE) --no-print-directory saturation
 	@$(MAKE) --no-print-directory place
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory check-floorplan
 	@env -u ECO_SPEF $(MAKE) --no-print-directory route eco eco-gds
 	@$(MAKE) --no-print-directory check-route
+	@$(MAKE) --no-print-directory scan-check
 	@$(MAKE) --no-print-directory equiv NETLIST=$(BUILD_DIR)/7_eco.v
-	@echo "== ci: the functional ECO of release 1.4, its function checks, route check and proof"
-	@$(MAKE) --no-print-directory eco1-function
-	@$(MAKE) --no-print-directory eco1-saturation
-	@$(MAKE) --no-print-directory eco1
-	@$(MAKE) --no-print-directory check-route $(ECO_CHECK_SETTINGS)
-	@$(MAKE) --no-print-directory eco1-equiv
 
 .PHONY: print-%
 print-%:

@@ -75,11 +75,11 @@
       "+test=limits",
       "+test=contention_free,commit",
       "+test=align",
-      "+test=ring",
+      "+test=ring,under_cut",
       "+test=core_reset,pass_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=full",
+      "+test=full,pass_reset_counters",
       "+test=shared,boundary"
     ]
   },

@@ -994,6 +994,7 @@ def case_ring():
                          its=(1100, -450, (33, 27, -150, 14)), tpc=(-2700, 650, (13, 9, -1100, 33)))
 
     # read reset values, write and read back every staging register
+    case.read([tm.REG_CANDIDATES_UNDER_CUT])
     case.read(sorted(tm.STAGING_MASKS)[:10])
     registers = tm.encode_config(config)
     case.write(registers)

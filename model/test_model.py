@@ -229,6 +229,7 @@ class Segments(unittest.TestCase):
         self.assertEqual(r.beats[1].data, (r.matches[1].chi2 << 32) | (1 << 16) | 1)
         self.assertEqual(r.beats[-1], tm.Beat((1 << 62) | (3 << 42) | (1 << 4), True))
         self.assertEqual(r.passes, (1, 1))
+        self.assertEqual(r.counters[13], 5)
 
     def test_window_and_cut(self):
         its = [plain_fields(phi=-4096 + 256 * 5 + 10, qpt=0)]
@@ -241,6 +242,9 @@ class Segments(unittest.TestCase):
         self.assertEqual(r.candidates, [])
         self.assertEqual(r.counters[:7], [1, 4, 0, 0, 0, 2, 1])
         self.assertEqual(tm.chi2(r.its_records[0], r.binning.banks[(5, 8)]), r.config.chi2_cut)
+
+        # a pair at the cut and a record outside the bin window are scored, not counted
+        self.assertEqual(r.counters[13], 0)
 
     def test_index_limits(self):
         its = [plain_fields(phi=-600 + k % 8) for k in range(1030)]
@@ -305,6 +309,44 @@ class Segments(unittest.TestCase):
         self.assertEqual(r.beats[-1].data >> 42 & 0x7FF, 150)
         self.assertEqual(r.counters[5:7], [None, None])
         self.assertEqual(r.counters[10], 150)
+        self.assertEqual(r.counters[13], 300)
+
+    def test_under_cut_counts_every_pair_once(self):
+        rng = random.Random(7)
+        its = [plain_fields(phi=rng.randrange(-600, 600), z=rng.randrange(-4, 4),
+                            qpt=rng.randrange(-1400, 1400)) for _ in range(60)]
+        tpc = [plain_fields(phi=rng.randrange(-600, 600), z=rng.randrange(-4, 4),
+                            qpt=rng.randrange(-1400, 1400)) for _ in range(600)]
+        results, _ = self.run_block([its], [tpc])
+        r = results[0]
+
+        # count over every ITS and TPC record, without page lists
+        expected = 0
+        for its_record in r.its_records:
+            slices, bins = tm.window(its_record, r.config)
+            for tpc_record in r.binning.banks.values():
+                if (tpc_record.slice in slices and tpc_record.bin in bins
+                        and tm.chi2(its_record, tpc_record) < r.config.chi2_cut):
+                    expected += 1
+        self.assertGreater(expected, 0)
+        self.assertEqual(r.counters[13], expected)
+        self.assertEqual(len({(c.its_index, c.tpc_index) for c in r.candidates}), expected)
+
+    def test_under_cut_register(self):
+        its = [plain_fields(phi=10), plain_fields(phi=10), plain_fields(phi=40, z=3)]
+        tpc = [plain_fields(phi=11), plain_fields(phi=11), plain_fields(phi=40)]
+        address = tm.REG_CANDIDATES_UNDER_CUT
+        self.assertEqual(address, tm.REG_COUNTERS + tm.COUNTER_NAMES.index("CANDIDATES_UNDER_CUT"))
+        operations = [
+            tm.RingOp(0, "read", tm.REG_ID),
+            tm.RingOp(0, "read", address),
+            tm.RingOp(1, "read", address),
+        ]
+        results, ring = self.run_block([its, []], [tpc, tpc], operations)
+        self.assertEqual([r.data for r in ring], [0x4D540002, 0, 5])
+        self.assertEqual(results[1].counters[13], 0)
+        with self.assertRaises(ValueError):
+            tm.Matcher().access(tm.RingOp(0, "read", address + 1), ingest_idle=True)
 
 
 class Passes(unittest.TestCase):

@@ -32,14 +32,16 @@ REG_TPC_TRANSPORT = 0x0019
 REG_ITS_MATERIAL = 0x0020
 REG_TPC_MATERIAL = 0x0030
 REG_COUNTERS = 0x0040
-ID_VALUE = 0x4D540001
+REG_CANDIDATES_UNDER_CUT = 0x004D
+ID_VALUE = 0x4D540002
 
 COUNTER_NAMES = (
     "ITS_TRACKS", "TPC_TRACKS", "ITS_INDEX_DROPS", "TPC_INDEX_DROPS",
     "TPC_SLICE_DROPS", "CANDIDATES_SCORED", "SCORING_PASSES", "SCORING_CYCLES",
     "LANE_BUSY_CYCLES", "LANE_CONTENTION_CYCLES", "MATCHES", "SEGMENTS_DONE",
-    "SEGMENTS_DISCARDED",
+    "SEGMENTS_DISCARDED", "CANDIDATES_UNDER_CUT",
 )
+COUNTER_LIMIT = 0xFFFFFFFF
 
 # ring status
 STATUS_DONE = 0
@@ -706,10 +708,14 @@ class Matcher:
         beats = [Beat(match_word(m), False) for m in matches]
         beats.append(Beat(trailer_word(segment.number, len(matches), its_index_drops, tpc_drops, fewest), True))
         single = most == 1
+
+        # Every pair is scored in the first pass, so the pairs under the cut
+        # are known whatever the number of passes.
         counters = [
             len(its_records), binning.records, its_index_drops, tpc_index_drops,
             binning.slice_drops, scored if single else None, 1 if single else None, None, None,
             None, len(matches), position + 1, segment.discarded,
+            min(len(candidates), COUNTER_LIMIT),
         ]
         return SegmentResult(
             segment.number, config, its_records, binning, its_index_drops,

@@ -306,6 +306,7 @@ module mancos_tm
   logic [LANES-1:0] lane_busy;
   logic [LANES-1:0] lane_stall;
   logic [LANES-1:0] lane_scored;
+  logic [LANES-1:0] lane_under_cut;
   logic [LANES-1:0] lane_compacted;
   logic [LANES-1:0][38:0] lane_limit;
   logic its_used;
@@ -317,6 +318,7 @@ module mancos_tm
   logic pass_done;
   logic segment_released;
   logic [31:0] candidates_scored;
+  logic [31:0] candidates_under_cut;
   logic [31:0] scoring_passes;
   logic [31:0] scoring_cycles;
   logic [31:0] lane_busy_cycles;
@@ -367,6 +369,7 @@ module mancos_tm
     .lane_busy(lane_busy),
     .lane_stall(lane_stall),
     .lane_scored(lane_scored),
+    .lane_under_cut(lane_under_cut),
     .lane_compacted(lane_compacted),
     .lane_limit(lane_limit),
     .its_used(its_used),
@@ -378,6 +381,7 @@ module mancos_tm
     .pass_done(pass_done),
     .scoring_done(scoring_done),
     .candidates_scored(candidates_scored),
+    .candidates_under_cut(candidates_under_cut),
     .scoring_passes(scoring_passes),
     .scoring_cycles(scoring_cycles),
     .lane_busy_cycles(lane_busy_cycles),
@@ -495,6 +499,7 @@ module mancos_tm
     );
 
     assign lane_idle[lane] = scorer_idle & sorter_idle;
+    assign lane_under_cut[lane] = cand_valid;
   end
 
   // Open the next ingest when a one-pass segment is scored, or when a segment of several passes is arbitrated
@@ -566,6 +571,7 @@ module mancos_tm
     .tpc_index_drops(tpc_index_drops),
     .tpc_slice_drops(tpc_slice_drops),
     .candidates_scored(candidates_scored),
+    .candidates_under_cut(candidates_under_cut),
     .scoring_passes(scoring_passes),
     .scoring_cycles(scoring_cycles),
     .lane_busy_cycles(lane_busy_cycles),

@@ -20,6 +20,7 @@ module tm_cfg
   input  logic [31:0] tpc_index_drops,
   input  logic [31:0] tpc_slice_drops,
   input  logic [31:0] candidates_scored,
+  input  logic [31:0] candidates_under_cut,
   input  logic [31:0] scoring_passes,
   input  logic [31:0] scoring_cycles,
   input  logic [31:0] lane_busy_cycles,
@@ -38,7 +39,7 @@ module tm_cfg
   output logic [1:0] core_status
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D54_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h4D54_0002;
 
   localparam logic [1:0] STATUS_DONE = 2'b00;
   localparam logic [1:0] STATUS_REFUSED = 2'b01;
@@ -159,7 +160,7 @@ module tm_cfg
   assign is_tpc_transport = ring_addr == 16'h0019;
   assign is_its_material = ring_addr[15:4] == 12'h002;
   assign is_tpc_material = ring_addr[15:4] == 12'h003;
-  assign is_counter = (ring_addr[15:4] == 12'h004) & (ring_addr[3:0] <= 4'hC);
+  assign is_counter = (ring_addr[15:4] == 12'h004) & (ring_addr[3:0] <= 4'hD);
 
   // Keep the decoded request in the core domain
   tm_clock_gate u_cg_decode (
@@ -399,6 +400,7 @@ module tm_cfg
       4'hA: counter_value = matches_sent;
       4'hB: counter_value = segments_done;
       4'hC: counter_value = segments_discarded;
+      4'hD: counter_value = candidates_under_cut;
       default: counter_value = '0;
     endcase
   end

@@ -55,6 +55,7 @@ module tm_dispatch #(
   input  logic [LANES-1:0]        lane_busy,
   input  logic [LANES-1:0]        lane_stall,
   input  logic [LANES-1:0]        lane_scored,
+  input  logic [LANES-1:0]        lane_under_cut,
   input  logic [LANES-1:0]        lane_compacted,
   input  logic [LANES-1:0][38:0]  lane_limit,
 
@@ -68,6 +69,7 @@ module tm_dispatch #(
 
   output logic                    scoring_done,
   output logic [31:0]             candidates_scored,
+  output logic [31:0]             candidates_under_cut,
   output logic [31:0]             scoring_passes,
   output logic [31:0]             scoring_cycles,
   output logic [31:0]             lane_busy_cycles,
@@ -655,6 +657,27 @@ module tm_dispatch #(
     );
   end
 
+  // Count the pairs under the cut in the first pass, which scores every pair of the segment once
+  logic [2:0] step_under_cut;
+  logic [31:0] count_under_cut;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_under_cut <= '0;
+    end else begin
+      step_under_cut <= (pass_count == 14'd1) ? 3'(ones(lane_under_cut)) : 3'd0;
+    end
+  end
+
+  tm_event_counter #(.STEP_BITS(3)) u_counter_under_cut (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .clear(seg_close),
+    .step(step_under_cut),
+    .value(count_under_cut)
+  );
+
   // Snapshot the counters at the edge that raises scoring_done
   assign snapshot = finishing & last_pass;
 
@@ -673,6 +696,14 @@ module tm_dispatch #(
       scoring_cycles <= count[1];
       lane_busy_cycles <= count[2];
       lane_contention_cycles <= count[3];
+    end
+  end
+
+  always_ff @(posedge snapshot_clk) begin
+    if (rst) begin
+      candidates_under_cut <= '0;
+    end else begin
+      candidates_under_cut <= count_under_cut;
     end
   end
 

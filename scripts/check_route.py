@@ -27,7 +27,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/mancos_tm")
     parser.add_argument("--design", default="mancos_tm")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--log", help="log with the final slacks (default the ECO round's, logs/7_eco.log)")
     parser.add_argument("--drc", action="append", default=[],
                         help="router marker report (default the route's and the ECO round's)")

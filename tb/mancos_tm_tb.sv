@@ -159,6 +159,11 @@ module mancos_tm_tb;
   endfunction
 
   // Case data
+  // The bench runs from the project's root, so it reads the cases of the
+  // patched copy there unless +cases= names another folder.
+  localparam string CASE_ROOT = "tests/cases";
+
+  string case_root;
   string case_name;
   string case_dir;
   int its_count;
@@ -171,7 +176,7 @@ module mancos_tm_tb;
   logic [63:0]  ring_operations [MAX_RING];
   logic [63:0]  segment_info [MAX_SEGMENTS];
   logic [31:0]  segment_starts [MAX_SEGMENTS];
-  logic [415:0] counter_lines [MAX_SEGMENTS];
+  logic [447:0] counter_lines [MAX_SEGMENTS];
   logic [31:0]  count_lines [5];
 
   int  segment_first   [MAX_SEGMENTS];
@@ -230,7 +235,7 @@ module mancos_tm_tb;
     int lines;
     int trailers;
 
-    case_dir = {"tests/cases/", case_name};
+    case_dir = {case_root, "/", case_name};
     $display("case %s", case_dir);
 
     lines = data_lines({case_dir, "/counts.hex"});
@@ -1014,6 +1019,18 @@ module mancos_tm_tb;
     if (held && status[15:8] !== segment_number(k))
       fail($sformatf("segment %0d: STATUS %h gives last closed segment %0d, expected %0d", k,
                      status, status[15:8], segment_number(k)));
+    // Each lane scores at most one candidate a cycle, and every pair under
+    // the cut is scored in the first pass.
+    if (longint'(value[CNT_CANDIDATES_SCORED]) > lanes * longint'(value[CNT_SCORING_CYCLES]) ||
+        longint'(value[CNT_LANE_BUSY]) > lanes * longint'(value[CNT_SCORING_CYCLES]))
+      fail($sformatf("segment %0d: CANDIDATES_SCORED %0d or LANE_BUSY_CYCLES %0d above LANES %0d x SCORING_CYCLES %0d",
+                     k, value[CNT_CANDIDATES_SCORED], value[CNT_LANE_BUSY], lanes,
+                     value[CNT_SCORING_CYCLES]));
+    if (value[CNT_LANE_CONTENTION] > value[CNT_LANE_BUSY] ||
+        value[CNT_UNDER_CUT] > value[CNT_CANDIDATES_SCORED])
+      fail($sformatf("segment %0d: LANE_CONTENTION_CYCLES %0d above LANE_BUSY_CYCLES %0d, or CANDIDATES_UNDER_CUT %0d above CANDIDATES_SCORED %0d",
+                     k, value[CNT_LANE_CONTENTION], value[CNT_LANE_BUSY], value[CNT_UNDER_CUT],
+                     value[CNT_CANDIDATES_SCORED]));
     if (check_contention) begin
       if (value[CNT_CANDIDATES_SCORED] !== value[CNT_LANE_BUSY])
         fail($sformatf("segment %0d: CANDIDATES_SCORED %0d differs from LANE_BUSY_CYCLES %0d", k,
@@ -1024,10 +1041,10 @@ module mancos_tm_tb;
     end
     candidates_total += value[CNT_CANDIDATES_SCORED];
     scoring_cycles_total += value[CNT_SCORING_CYCLES];
-    $display("%t: segment %0d counters: candidates %0d, passes %0d, scoring cycles %0d, lane busy %0d, contention %0d, matches %0d",
-             $realtime, k, value[CNT_CANDIDATES_SCORED], value[CNT_SCORING_PASSES],
-             value[CNT_SCORING_CYCLES], value[CNT_LANE_BUSY], value[CNT_LANE_CONTENTION],
-             value[CNT_MATCHES]);
+    $display("%t: segment %0d counters: candidates %0d, under the cut %0d, passes %0d, scoring cycles %0d, lane busy %0d, contention %0d, matches %0d",
+             $realtime, k, value[CNT_CANDIDATES_SCORED], value[CNT_UNDER_CUT],
+             value[CNT_SCORING_PASSES], value[CNT_SCORING_CYCLES], value[CNT_LANE_BUSY],
+             value[CNT_LANE_CONTENTION], value[CNT_MATCHES]);
   endtask
 
   // STATUS, counters and staging registers as a reset leaves them
@@ -1190,12 +1207,13 @@ module mancos_tm_tb;
     ring.write_expect(REG_STATUS, 32'hFFFF_FFFF, STATUS_NO_REGISTER);
     for (int i = 0; i < COUNTERS; i += 4)
       ring.write_expect(REG_COUNTER_FIRST + 16'(i), 32'h0000_0055, STATUS_NO_REGISTER);
+    ring.write_expect(REG_UNDER_CUT, 32'h0000_0055, STATUS_NO_REGISTER);
     ring.read_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
     for (int i = 0; i < COUNTERS; i++)
       ring.read_check(REG_COUNTER_FIRST + 16'(i), 32'hFFFF_FFFF, 32'h0, "counter after a write");
 
     // Refuse addresses outside the map
-    unmapped = '{16'h0003, 16'h000F, 16'h0016, 16'h0017, 16'h001A, 16'h001F, 16'h004D, 16'h004F,
+    unmapped = '{16'h0003, 16'h000F, 16'h0016, 16'h0017, 16'h001A, 16'h001F, 16'h004E, 16'h004F,
                  16'h0100, 16'h1010, 16'h4011, 16'h8000, 16'hFFFF};
     foreach (unmapped[i]) begin
       ring.read_expect_status(unmapped[i], STATUS_NO_REGISTER, read_data);
@@ -1649,6 +1667,92 @@ module mancos_tm_tb;
     check_counters(1, 1'b0);
   endtask
 
+  // CANDIDATES_UNDER_CUT from reset, after every segment, and in the first
+  // cycle after each reset ends
+  task automatic test_under_cut();
+    logic [31:0] count;
+    initial_reset();
+    ring.acquire();
+    ring.read_check(REG_UNDER_CUT, 32'hFFFF_FFFF, 32'h0, "CANDIDATES_UNDER_CUT after power-up reset");
+    ring.write_expect(REG_UNDER_CUT, 32'hFFFF_FFFF, STATUS_NO_REGISTER);
+    ring.read_check(REG_UNDER_CUT, 32'hFFFF_FFFF, 32'h0, "CANDIDATES_UNDER_CUT after a refused write");
+    ring.release_ring();
+
+    run_case();
+    count = counter_lines[segment_count - 1][32 * CNT_UNDER_CUT +: 32];
+    if (count == 32'h0 || count == 32'hFFFF_FFFF)
+      fail($sformatf("case %s leaves CANDIDATES_UNDER_CUT at %h, which a reset cannot be seen to clear",
+                     case_name, count));
+    under_cut_after_ring_reset(count);
+    under_cut_after_core_reset();
+  endtask
+
+  // A read whose first byte arrives at the first ring_clk edge after
+  // ring_rst_n rises. The core keeps its counters through a ring reset.
+  task automatic under_cut_after_ring_reset(input logic [31:0] count);
+    bit got;
+    logic [1:0] status;
+    logic [31:0] read_data;
+    string outcome;
+    ring.acquire();
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.35);
+    set_ring_reset(1'b0);
+    ring.wait_edges(8);
+    fork
+      ring.access(1'b0, REG_UNDER_CUT, 32'h0, 1'b1, 1'b0, got, status, read_data);
+      begin
+        #(ring_period_ns * 1.35);
+        set_ring_reset(1'b1);
+      end
+    join
+
+    // Accept a lost frame, as for ID, since the interface gives no rule for
+    // a frame that starts in the first cycle after the release.
+    if (got && (status !== STATUS_DONE || read_data !== count))
+      fail($sformatf("CANDIDATES_UNDER_CUT read in the first ring cycle after ring_rst_n: status %b data %h, expected 00 and %h",
+                     status, read_data, count));
+    ring.wait_edges(24);
+    ring.expect_no_frame("after a read in the first ring cycle after ring_rst_n");
+    ring.read_check(REG_UNDER_CUT, 32'hFFFF_FFFF, count, "CANDIDATES_UNDER_CUT after ring_rst_n");
+    ring.release_ring();
+    outcome = got ? "answered" : "lost";
+    $display("%t: CANDIDATES_UNDER_CUT read in the first ring cycle after ring_rst_n %s, %0d kept",
+             $realtime, outcome, count);
+  endtask
+
+  // A read whose first byte arrives at the first ring_clk edge after rst_n
+  // rises, with rst_n held for its minimum length and a margin for the
+  // edge clearance of set_core_reset
+  task automatic under_cut_after_core_reset();
+    bit got;
+    logic [1:0] status;
+    logic [31:0] read_data;
+    int edges;
+    ring.acquire();
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.35);
+    set_core_reset(1'b0);
+    $display("%t: rst_n asserted for a read in the first ring cycle after its release", $realtime);
+    edges = int'($ceil((core_reset_ns + 1.0) / ring_period_ns)) - 1;
+    ring.wait_edges(edges);
+    clear_configuration();
+    fork
+      ring.access(1'b0, REG_UNDER_CUT, 32'h0, 1'b0, 1'b0, got, status, read_data);
+      begin
+        #(ring_period_ns * 1.35);
+        set_core_reset(1'b1);
+      end
+    join
+    if (status !== STATUS_DONE || read_data !== 32'h0)
+      fail($sformatf("CANDIDATES_UNDER_CUT read in the first ring cycle after rst_n: status %b data %h, expected 00 and 0",
+                     status, read_data));
+    ring.read_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after rst_n");
+    ring.release_ring();
+    wait_reset_trailer();
+    $display("%t: CANDIDATES_UNDER_CUT read 0 in the first ring cycle after rst_n", $realtime);
+  endtask
+
   // Checks at the end of every test
   task automatic end_of_test();
     wait_clk(300);
@@ -1671,6 +1775,8 @@ module mancos_tm_tb;
       "workload", "limits", "overflow", "contention_free", "commit", "align", "ring", "full", "shared",
       "boundary", "pass_reset":
         case_name = test_name;
+      "pass_reset_counters":
+        case_name = "pass_reset";
       default:
         case_name = "basic";
     endcase
@@ -1708,7 +1814,8 @@ module mancos_tm_tb;
 
   task automatic run_test();
     case (test_name)
-      "basic", "overflow", "contention_free", "commit", "full", "shared", "boundary": test_basic();
+      "basic", "overflow", "contention_free", "commit", "full", "shared", "boundary",
+      "pass_reset_counters": test_basic();
       "limits":          test_limits();
       "workload":        test_workload();
       "align":           test_align();
@@ -1720,6 +1827,7 @@ module mancos_tm_tb;
       end
       "both_resets":     test_both_resets();
       "pass_reset":      test_pass_reset();
+      "under_cut":       test_under_cut();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1748,6 +1856,8 @@ module mancos_tm_tb;
 
     if (!$value$plusargs("test=%s", list))
       list = "basic";
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = CASE_ROOT;
     if (!$value$plusargs("seed=%d", seed))
       seed = int'($urandom % 1000) + 1;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);

@@ -15,11 +15,12 @@ package tm_tb_pkg;
   localparam logic [15:0] REG_ITS_TRANSPORT  = 16'h0018;
   localparam logic [15:0] REG_TPC_TRANSPORT  = 16'h0019;
   localparam logic [15:0] REG_COUNTER_FIRST  = 16'h0040;
+  localparam logic [15:0] REG_UNDER_CUT      = 16'h004D;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D54_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4D54_0002;
 
-  // counters 0x0040 to 0x004C
-  localparam int COUNTERS               = 13;
+  // counters 0x0040 to 0x004D
+  localparam int COUNTERS               = 14;
   localparam int CNT_ITS_TRACKS         = 0;
   localparam int CNT_TPC_TRACKS         = 1;
   localparam int CNT_ITS_INDEX_DROPS    = 2;
@@ -33,6 +34,7 @@ package tm_tb_pkg;
   localparam int CNT_MATCHES            = 10;
   localparam int CNT_SEGMENTS_DONE      = 11;
   localparam int CNT_SEGMENTS_DISCARDED = 12;
+  localparam int CNT_UNDER_CUT          = 13;
 
   // ring frame fields
   localparam logic [1:0] FRAME_WRITE    = 2'b01;
@@ -79,6 +81,7 @@ package tm_tb_pkg;
       CNT_MATCHES:            return "MATCHES";
       CNT_SEGMENTS_DONE:      return "SEGMENTS_DONE";
       CNT_SEGMENTS_DISCARDED: return "SEGMENTS_DISCARDED";
+      CNT_UNDER_CUT:          return "CANDIDATES_UNDER_CUT";
       default:                return "?";
     endcase
   endfunction
@@ -91,7 +94,7 @@ package tm_tb_pkg;
 
   function automatic bit is_read_only(input logic [15:0] address);
     return address == REG_ID || address == REG_STATUS ||
-           (address >= 16'h0040 && address <= 16'h004C);
+           (address >= 16'h0040 && address <= 16'h004D);
   endfunction
 
   function automatic bit is_mapped(input logic [15:0] address);
