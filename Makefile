@@ -102,8 +102,8 @@ cell-count: $(BUILD_DIR)/1_synth.v | $(REPORTS_DIR)
 
 # Layout stages, each on the database of the one before
 # Every file in flow/ that is no stage script is taken to be read by all stages.
-LAYOUT_STAGES := floorplan scan_swap tapcell pdn global_place scan_stitch place cts global_route detail_route finish eco views
-FLOW_OWN_STEPS := flow/gds.py flow/picture.tcl flow/final_picture.tcl flow/units_picture.tcl \
+LAYOUT_STAGES := floorplan scan_swap tapcell pdn global_place spares scan_stitch place cts global_route detail_route finish eco views
+FLOW_OWN_STEPS := flow/gds.py flow/picture.tcl flow/final_picture.tcl flow/units_picture.tcl flow/spares_picture.tcl \
   flow/views_arrival.tcl flow/views_lef.tcl
 FLOW_COMMON = $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(FLOW_OWN_STEPS),$(sort $(shell find flow -type f 2>/dev/null)))
 LAYOUT_SETTINGS = $(KIT_SETTINGS) --set TOOL="$(LAYOUT_TOOL_VERSION)"
@@ -129,7 +129,8 @@ $(eval $(call layout_stage,scan_swap,2_2_scan_swap,2_1_floorplan.odb,2_2_scan.od
 $(eval $(call layout_stage,tapcell,2_3_tapcell,2_2_scan.odb,2_3_tap.odb))
 $(eval $(call layout_stage,pdn,2_4_pdn,2_3_tap.odb,2_4_pdn.odb))
 $(eval $(call layout_stage,global_place,3_1_global_place,2_4_pdn.odb,3_1_gpl.odb))
-$(eval $(call layout_stage,scan_stitch,3_2_scan_stitch,3_1_gpl.odb,3_2_stitch.odb))
+$(eval $(call layout_stage,spares,3_1_spares,3_1_gpl.odb,3_1_spares.odb))
+$(eval $(call layout_stage,scan_stitch,3_2_scan_stitch,3_1_spares.odb,3_2_stitch.odb))
 $(eval $(call layout_stage,place,3_3_place,3_2_stitch.odb,3_3_place.odb 3_place.def))
 $(eval $(call layout_stage,cts,4_cts,3_3_place.odb,4_cts.odb))
 $(eval $(call layout_stage,global_route,5_1_global_route,4_cts.odb,5_1_grt.odb))
@@ -156,6 +157,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := SS TT FF
 view_libs = $($(patsubst SS,SLOW,$(patsubst TT,TYPICAL,$(patsubst FF,FAST,$(1))))_LIB_FILES)
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef \
+  $(VIEWS_DIR)/$(DESIGN)_spares.txt \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef \
     $(VIEWS_DIR)/$(DESIGN)_func_$(corner).sdc $(VIEWS_DIR)/$(DESIGN)_shift_$(corner).sdc)
 
@@ -175,6 +177,11 @@ $(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/$(FINAL).v | $(VIEWS_DIR)
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
 $(VIEWS_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/$(FINAL).spef | $(VIEWS_DIR)
 	@ln -f $< $@ 2>/dev/null || cp $< $@
+
+# Spare-cell map for metal-only ECOs
+$(VIEWS_DIR)/$(DESIGN)_spares.txt: $(BUILD_DIR)/$(FINAL).def scripts/spare_map.py scripts/check_floorplan.py \
+  | $(VIEWS_DIR)
+	@$(PYTHON) scripts/spare_map.py --def $< --out $@
 
 # Abstract
 $(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(FINAL).odb flow/views_lef.tcl | $(VIEWS_DIR) $(LOG_DIR)
@@ -255,6 +262,20 @@ readme-picture: | $(REPORTS_DIR) $(LOG_DIR)
 	fi
 	@echo "   picture: $(REPORTS_DIR)/layout_units.png"
 
+# Picture of the spare clusters on the final layout
+# The picture needs the GUI, which ends with status 0 even on an error, so the log and the file are checked.
+.PHONY: spares-picture
+spares-picture: | $(REPORTS_DIR) $(LOG_DIR)
+	@test -s $(BUILD_DIR)/$(FINAL).def || { echo "spares-picture: no $(BUILD_DIR)/$(FINAL).def"; exit 1; }
+	@rm -f $(REPORTS_DIR)/spares.png
+	$(call step,spares picture,spares_picture,PICTURE_DEF=$(BUILD_DIR)/$(FINAL).def \
+	  PICTURE_FILE=$(REPORTS_DIR)/spares.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(PIN_CORES) openroad -no_splash -gui -exit flow/spares_picture.tcl)
+	@if grep -q "ERROR" $(LOG_DIR)/spares_picture.log || ! test -s $(REPORTS_DIR)/spares.png; then \
+	  grep "ERROR" $(LOG_DIR)/spares_picture.log; echo "== spares picture: not written"; exit 1; \
+	fi
+	@grep "^spares_picture:" $(LOG_DIR)/spares_picture.log | sed 's/^/   /'
+
 # Constraints and taps of the placed design, before routing
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 # The whole sign-off fits this machine's memory at about 110,000 cells with 4 cores
@@ -270,6 +291,23 @@ early: $(BUILD_DIR)/3_place.def
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(LATEST_DEF) \
 	  --chains $(REPORTS_DIR)/scan_chains.txt --lanes $(LANES)
+
+# The floorplan check on faulty copies of the placed DEF, each of which must fail
+# its named spare-cell check and the check as a whole
+.PHONY: check-floorplan-faults
+check-floorplan-faults: $(PLACED_DEF)
+	@$(PYTHON) tests/cases/floorplan_faults.py --def $(PLACED_DEF) --out $(CHECK_DIR)/floorplan_faults
+	@status=0; while IFS=$$'\t' read -r name check; do \
+	  if out=$$($(PYTHON) scripts/check_floorplan.py --def $(CHECK_DIR)/floorplan_faults/$$name.def \
+	      --chains $(REPORTS_DIR)/scan_chains.txt --lanes $(LANES) 2>&1); then \
+	    echo "== $$name: the check passed"; status=1; \
+	  elif grep -q "^FAIL $$check:" <<< "$$out"; then \
+	    echo "== $$name: fails as it must, $$(grep "^FAIL $$check:" <<< "$$out" | cut -c1-160)"; \
+	  else \
+	    echo "== $$name: failed, but not at $$check"; status=1; \
+	  fi; \
+	done < $(CHECK_DIR)/floorplan_faults/expected.txt; \
+	exit $$status
 
 # Layout picture of the placed design
 .PHONY: picture
@@ -427,6 +465,7 @@ ci:
 	@$(MAKE) --no-print-directory place
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory check-floorplan
+	@$(MAKE) --no-print-directory check-floorplan-faults
 	@env -u ECO_SPEF $(MAKE) --no-print-directory route eco eco-gds
 	@$(MAKE) --no-print-directory check-route
 	@$(MAKE) --no-print-directory scan-check

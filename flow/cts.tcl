@@ -667,12 +667,19 @@ proc leaf_order {leaves x y} {
 }
 
 # Collect the scan flops on the leaves of each clock
+# Spare flip-flops (spare_*) have their clock tied and hang on no leaf.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+puts "cts: $spare_flops spare flip-flops left out of the chains"
 set domains {}
 set found 0
 foreach port {clk ring_clk} {

@@ -1,6 +1,6 @@
 # Scan chain stitching
 
-read_db $::env(BUILD_DIR)/3_1_gpl.odb
+read_db $::env(BUILD_DIR)/3_1_spares.odb
 source [file join [file dirname [info script]] platform.tcl]
 read_sdc $::env(SDC_FILE)
 
@@ -60,10 +60,16 @@ proc column_order {items columns} {
 }
 
 # Group the scan flops by the clock port behind them
+# Spare flip-flops (spare_*) have their clock tied and join no chain.
 set domains [dict create]
 set unclocked 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
@@ -77,6 +83,7 @@ foreach inst [$block getInsts] {
 if {$unclocked > 0} {
   error "scan_stitch: $unclocked scan flops have no traceable clock"
 }
+puts "scan_stitch: $spare_flops spare flip-flops left out"
 set total 0
 dict for {root flops} $domains {
   puts "scan_stitch: [llength $flops] scan flops on $root"

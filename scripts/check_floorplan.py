@@ -18,6 +18,18 @@ EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"},
 SOUTH_PORTS = ("ring_", "scan_", "clk", "rst_n")
 NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP")
 
+# Spare cells for metal-only ECOs: the mix of one cluster, by kit cell
+# (Design specification, Release 2.0: the next base). Centre band clusters
+# (spare_c*) also hold a clock gate.
+SPARE_MIX = {"NAND2x1": 3, "NOR2x1": 3, "INVx1": 3, "AOI22x1": 2, "OAI22x1": 2, "AO22x1": 1,
+             "XOR2x1": 1, "BUFx2": 1, "BUFx4": 1, "HB1xp67": 2, "SDFHx1": 2}
+SPARE_CENTRE_MIX = {"ICGx2": 1}
+SPARE_TIES = ("TIEHIx1", "TIELOx1")
+SPARE_CLUSTERS = {"n": 10, "c": 30, "s": 10, "b": 18}
+SPARE_REACH = 45.0
+SPARE_TIE_LIMIT = 16
+SPARE_FLAVOUR = "_ASAP7_75t_L"
+
 failures = []
 
 
@@ -126,6 +138,120 @@ def read_def(path):
         layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement))
         design["nets"][name] = {"connections": connections, "layers": layers}
     return design
+
+
+def check_spares(design, cells, sizes, directions, dbu):
+    """Spare clusters: count, mix, tie-offs, open outputs and reach."""
+    clusters = defaultdict(list)
+    for name, item in cells.items():
+        found = re.match(r"spare_([a-z])(\d+)_", name)
+        if name.startswith("spare_"):
+            clusters[found.group(1) + found.group(2) if found else "?"].append(name)
+    by_region = defaultdict(int)
+    for tag in clusters:
+        by_region[tag[0]] += 1
+    report("spare clusters", dict(by_region) == SPARE_CLUSTERS and "?" not in clusters,
+           ", ".join(f"{by_region.get(region, 0)} {region}" for region in SPARE_CLUSTERS)
+           + f"; expected {', '.join(f'{count} {region}' for region, count in SPARE_CLUSTERS.items())}"
+           + f"; {sum(len(members) for members in clusters.values())} spare cells")
+
+    # Mix of each cluster by kit cell, all LVT
+    wrong_mix = []
+    faulty = set()
+    for tag, members in sorted(clusters.items()):
+        wanted = dict(SPARE_MIX)
+        if tag.startswith("c"):
+            wanted.update(SPARE_CENTRE_MIX)
+        found = defaultdict(int)
+        ties = 0
+        for name in members:
+            master = cells[name]["master"]
+            if not master.endswith(SPARE_FLAVOUR):
+                wrong_mix.append(f"{name} is {master}")
+                faulty.add(tag)
+                continue
+            cell = master[:-len(SPARE_FLAVOUR)]
+            if cell in SPARE_TIES:
+                ties += 1
+            else:
+                found[cell] += 1
+        if dict(found) != wanted or not ties:
+            missing = {cell: count - found.get(cell, 0) for cell, count in wanted.items() if found.get(cell, 0) != count}
+            extra = {cell: count for cell, count in found.items() if cell not in wanted}
+            wrong_mix.append(f"cluster {tag}: off by {missing or ''}{extra or ''}{'' if ties else ', no tie cell'}")
+            faulty.add(tag)
+    report("spare mix", bool(clusters) and not wrong_mix,
+           f"{len(clusters) - len(faulty)} of {len(clusters)} clusters "
+           f"hold the full LVT mix" + (f"; first fault: {wrong_mix[0]}" if wrong_mix else ""))
+
+    # Tie-offs: every spare input on a tie of its own cluster, at most 16 pins a tie;
+    # outputs open
+    pins = defaultdict(dict)
+    net_pins = {}
+    for net_name, net in design["nets"].items():
+        net_pins[net_name] = net["connections"]
+        for inst, pin in net["connections"]:
+            pins[inst][pin] = net_name
+    untied, open_faults, heavy = [], [], []
+    for tag, members in sorted(clusters.items()):
+        for name in members:
+            master = cells[name]["master"]
+            for pin, direction in directions.get(master, {}).items():
+                net_name = pins[name].get(pin)
+                if direction == "INPUT":
+                    drivers = [inst for inst, other in net_pins.get(net_name, ())
+                               if inst != "PIN" and cells.get(inst, {}).get("master", "").startswith(SPARE_TIES)]
+                    if not drivers or not all(inst.startswith(f"spare_{tag}_") for inst in drivers) \
+                            or len(net_pins[net_name]) != 1 + sum(1 for inst, _ in net_pins[net_name]
+                                                                  if inst.startswith(f"spare_{tag}_")
+                                                                  and inst not in drivers):
+                        untied.append(f"{name}/{pin}")
+                elif direction == "OUTPUT":
+                    cell = master[:-len(SPARE_FLAVOUR)]
+                    if cell in SPARE_TIES:
+                        loads = len(net_pins.get(net_name, ())) - 1
+                        if net_name is None or loads > SPARE_TIE_LIMIT:
+                            heavy.append(f"{name} feeds {loads}")
+                    elif net_name is not None and len(net_pins.get(net_name, ())) > 1:
+                        open_faults.append(f"{name}/{pin}")
+    report("spare tie-offs", bool(clusters) and not untied and not heavy,
+           f"every spare input on a tie cell of its cluster, at most {SPARE_TIE_LIMIT} pins a tie"
+           if not untied and not heavy else
+           f"{len(untied)} inputs not tied in their cluster (first {untied[:1]}), {len(heavy)} ties over "
+           f"{SPARE_TIE_LIMIT} pins (first {heavy[:1]})")
+    report("spare outputs", bool(clusters) and not open_faults,
+           "every spare gate and flip-flop output open" if not open_faults
+           else f"{len(open_faults)} outputs drive a load, first {open_faults[0]}")
+
+    # Reach: every other standard cell within SPARE_REACH um (Manhattan) of a
+    # cluster's centre, the mean of its cells' centres
+    centres = {}
+    for tag, members in clusters.items():
+        xs, ys = [], []
+        for name in members:
+            item = cells[name]
+            size_x, size_y = sizes[item["master"]]
+            xs.append(item["x"] / dbu + size_x / 2)
+            ys.append(item["y"] / dbu + size_y / 2)
+        centres[tag] = (sum(xs) / len(xs), sum(ys) / len(ys))
+    worst = (-1.0, None, None)
+    far = 0
+    counted = 0
+    for name, item in cells.items():
+        if name.startswith("spare_") or item["master"].startswith(NOT_LOGIC) or item["x"] is None:
+            continue
+        size_x, size_y = sizes[item["master"]]
+        x, y = item["x"] / dbu + size_x / 2, item["y"] / dbu + size_y / 2
+        counted += 1
+        best = min(((abs(x - cx) + abs(y - cy), tag) for tag, (cx, cy) in centres.items()),
+                   default=(float("inf"), None))
+        if best[0] > SPARE_REACH:
+            far += 1
+        if best[0] > worst[0]:
+            worst = (best[0], name, best[1])
+    report("spare reach", bool(centres) and counted > 0 and far == 0,
+           f"{counted} cells, {far} beyond {SPARE_REACH:.0f} um; worst {worst[0]:.1f} um, "
+           f"{worst[1]} to cluster {worst[2]}")
 
 
 def macro_kind(name):
@@ -368,6 +494,9 @@ def main():
            f"{max((entry[2] for entry in settings), default=0)}; {len(high_pins)} pins and "
            f"{len(high_nets)} nets above M{TOP_SIGNAL_LAYER}")
 
+    # Spare cells
+    check_spares(design, cells, sizes, directions, dbu)
+
     # Scan chains
     if not os.path.isfile(args.chains):
         report("scan chains", False, f"missing {args.chains}")
@@ -437,7 +566,10 @@ def main():
             net_name = pin_of.get((source[0], "A"))
         return net_name, inverted
 
-    scan_flops = {name for name, item in cells.items() if item["master"].startswith("SDFH")}
+    scan_flops = {name for name, item in cells.items()
+                  if item["master"].startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = {name for name, item in cells.items()
+                   if item["master"].startswith("SDFH") and name.startswith("spare_")}
     listed = set()
     broken, mixed, ends_on_sync, wrong_clock = [], [], [], []
     lengths = defaultdict(list)
@@ -478,8 +610,9 @@ def main():
     report("scan chain ends", not ends_on_sync, "no chain ends on a synchronizer stage"
            if not ends_on_sync else f"chains {ends_on_sync} end on a synchronizer")
     unlisted = scan_flops - listed
-    report("scan coverage", not unlisted and bool(scan_flops),
-           f"{len(listed)} of {len(scan_flops)} scan flops on chains")
+    report("scan coverage", not unlisted and bool(scan_flops) and not listed & spare_flops,
+           f"{len(listed - spare_flops)} of {len(scan_flops)} scan flops on chains; "
+           f"{len(spare_flops)} spare flip-flops counted apart, {len(listed & spare_flops)} of them on a chain")
     spread = {root: (min(values), max(values)) for root, values in lengths.items()}
     balanced = all(high - low <= 1 for low, high in spread.values())
     report("scan balance", balanced, ", ".join(
