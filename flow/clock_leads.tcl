@@ -303,7 +303,7 @@ proc port_register_taps {pin latency} {
       if {$gate eq ""} {
         set stage [expr {[rise_latency_at 0 [driver_pin $driver]] - $tap_latency}]
         set removed [expr {$removed + $stage}]
-        lappend taps [list [$input getNet] direct "" [expr {$latency - $removed}]]
+        lappend taps [list [$input getNet] direct "" $tap_latency]
       } else {
         lappend taps [list [$input getNet] copy $gate [expr {$tap_latency + $gate_delay}]]
       }
@@ -325,8 +325,14 @@ proc port_register_taps {pin latency} {
 # same enable and test enable, placed at its first register. The macro then loses
 # lead on these few inputs only, which the hold repair pads.
 # Of the late registers without a delay stage ahead, only the latest is named.
+# A register moves only if the setup slack at its data inputs covers the
+# latency that it loses, with margin ps to spare, unless it is more than hard ps
+# after the mean. A direct move hangs the register above every buffer below the
+# stage, so its estimate is the latency at the stage's input; counted as the
+# stages' delays alone, it took u_its_in/count[1] 67 ps earlier where 38 ps were
+# reckoned, and its path from its_tvalid missed setup by 33 ps.
 # Returns the counts of registers moved, copies made and registers left late.
-proc release_port_registers {bound aim prefix} {
+proc release_port_registers {bound aim prefix {margin 5.0} {hard 33.0}} {
   set registers [port_register_pins]
   lassign [late_port_registers $registers $bound] mean late
   set moved 0
@@ -351,6 +357,22 @@ proc release_port_registers {bound aim prefix} {
       }
     }
     lassign $choice net mode gate estimate
+    set data_slack 1e9
+    foreach data_pin [get_pins -of_objects [$pin instance] -filter "direction==input"] {
+      if {[get_property $data_pin is_clock]} {
+        continue
+      }
+      set slack [get_property $data_pin slack_max]
+      if {$slack ne "" && $slack < $data_slack} {
+        set data_slack $slack
+      }
+    }
+    if {$data_slack - ($latency - $estimate) < $margin && $latency - $mean <= $hard} {
+      puts [format "%s: port register %s stays %.1f ps after the mean: a move to %.1f would leave %.1f ps of setup" \
+        $prefix $name [expr {$latency - $mean}] [expr {$estimate - $mean}] [expr {$data_slack - ($latency - $estimate)}]]
+      incr left
+      continue
+    }
     set clock_pin [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
     if {$mode eq "copy"} {
       set key "[$gate getName] [$net getName]"
