@@ -27,6 +27,8 @@ SPARE_CENTRE_MIX = {"ICGx2": 1}
 SPARE_TIES = ("TIEHIx1", "TIELOx1")
 SPARE_CLUSTERS = {"n": 10, "c": 30, "s": 10, "b": 18}
 SPARE_REACH = 45.0
+SPARE_CLUSTER_WIDTH = 3.5
+SPARE_CLUSTER_HEIGHT = 1.08
 SPARE_TIE_LIMIT = 16
 SPARE_FLAVOUR = "_ASAP7_75t_L"
 
@@ -219,6 +221,28 @@ def check_spares(design, cells, sizes, directions, dbu):
            if not untied and not heavy else
            f"{len(untied)} inputs not tied in their cluster (first {untied[:1]}), {len(heavy)} ties over "
            f"{SPARE_TIE_LIMIT} pins (first {heavy[:1]})")
+    # Place: every spare fixed, and every cluster within a box of four rows and SPARE_CLUSTER_WIDTH um
+    loose, spread = [], []
+    for tag, members in sorted(clusters.items()):
+        xs0, ys0, xs1, ys1 = [], [], [], []
+        for name in members:
+            item = cells[name]
+            if item["status"] != "FIXED":
+                loose.append(f"{name} is {item['status']}")
+            if item["x"] is None:
+                continue
+            size_x, size_y = sizes[item["master"]]
+            xs0.append(item["x"] / dbu)
+            ys0.append(item["y"] / dbu)
+            xs1.append(item["x"] / dbu + size_x)
+            ys1.append(item["y"] / dbu + size_y)
+        if xs0 and (max(xs1) - min(xs0) > SPARE_CLUSTER_WIDTH + 1e-6 or max(ys1) - min(ys0) > SPARE_CLUSTER_HEIGHT + 1e-6):
+            spread.append(f"cluster {tag} spans {max(xs1) - min(xs0):.2f} x {max(ys1) - min(ys0):.2f} um")
+    report("spare places", bool(clusters) and not loose and not spread,
+           f"every spare fixed, every cluster within {SPARE_CLUSTER_WIDTH:.1f} x {SPARE_CLUSTER_HEIGHT:.2f} um"
+           if not loose and not spread else
+           f"{len(loose)} spares not fixed (first {loose[:1]}), {len(spread)} clusters spread (first {spread[:1]})")
+
     report("spare outputs", bool(clusters) and not open_faults,
            "every spare gate and flip-flop output open" if not open_faults
            else f"{len(open_faults)} outputs drive a load, first {open_faults[0]}")
@@ -252,6 +276,22 @@ def check_spares(design, cells, sizes, directions, dbu):
     report("spare reach", bool(centres) and counted > 0 and far == 0,
            f"{counted} cells, {far} beyond {SPARE_REACH:.0f} um; worst {worst[0]:.1f} um, "
            f"{worst[1]} to cluster {worst[2]}")
+
+    # Reach of the clock gates, which only the centre band's clusters hold
+    gates = [centre for tag, centre in centres.items() if tag.startswith("c")]
+    worst_gate = (-1.0, None)
+    for name, item in cells.items():
+        if name.startswith("spare_") or item["master"].startswith(NOT_LOGIC) or item["x"] is None:
+            continue
+        if not item["master"].startswith(("SDF", "DFF", "ICG")):
+            continue
+        size_x, size_y = sizes[item["master"]]
+        x, y = item["x"] / dbu + size_x / 2, item["y"] / dbu + size_y / 2
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in gates), default=float("inf"))
+        if distance > worst_gate[0]:
+            worst_gate = (distance, name)
+    print(f"note spare clock gates: a register lies at most {worst_gate[0]:.1f} um from a centre band "
+          f"cluster, at {worst_gate[1]} (no limit; only centre band clusters hold a clock gate)")
 
 
 def macro_kind(name):

@@ -6,6 +6,7 @@ check that must fail on it. The faults:
 
   no_middle_row  the centre band's middle row of clusters (spare_c10 to c19) removed: cluster count and reach
   slvt_spare     one spare NAND2 of cluster n00 made SLVT: mix
+  moved_spare    one spare NAND2 of cluster c05 moved 20 um east and left movable: places
   heavy_tie      the loads of cluster n00's tie net lo1 moved onto lo0 (27 pins): tie-offs
   driven_output  a spare inverter's output joined to a tie net of its cluster: outputs
 """
@@ -63,6 +64,17 @@ def move_loads(body, source, target, keep_driver):
     return "".join(parts), loads
 
 
+def moved_spare(text):
+    def edit(body):
+        found = re.search(r"(-\s+spare_c05_nand2x1_0\s+\S+\s+\+\s+)(?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                          body)
+        if not found:
+            raise SystemExit("floorplan_faults: spare_c05_nand2x1_0 not found")
+        moved = f"{found.group(1)}PLACED ( {int(found.group(2)) + 20034} {found.group(3)} )"
+        return body[:found.start()] + moved + body[found.end():]
+    return edit_section(text, "COMPONENTS", edit)
+
+
 def heavy_tie(text):
     def edit(body):
         body, loads = move_loads(body, "spare_n00_tie_lo1", "spare_n00_tie_lo0", "spare_n00_lo1")
@@ -90,6 +102,7 @@ def driven_output(text):
 FAULTS = {
     "no_middle_row": (no_middle_row, "spare reach"),
     "slvt_spare": (slvt_spare, "spare mix"),
+    "moved_spare": (moved_spare, "spare places"),
     "heavy_tie": (heavy_tie, "spare tie-offs"),
     "driven_output": (driven_output, "spare outputs"),
 }
