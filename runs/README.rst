@@ -4,9 +4,9 @@ Runs
 Each row is one run of the flow or of a sign-off group. Setup figures are at the
 SS corner and hold figures the worst of SS and FF, with 5% OCV and the
 specification's uncertainty. A record follows for every run that decided
-something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r25
-(``mancos_tm``) and of the ECO database in r28 (``mancos_tm_eco1``), each
-written by a sign-off run with ``--record``.
+something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r30
+(``mancos_tm``, release 2.0) and of the release 1.4 ECO database in r28
+(``mancos_tm_eco1``), each written by a sign-off run with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +272,21 @@ written by a sign-off run with ``--record``.
      - 0
      - 0
      - 20,290
+   * - r29 (:doc:`r29_spares_merged_rtl`)
+     - e9682f6 to 74d5a89
+     - release 2.0 in the working tree: merged RTL, spare cells, whole sign-off (FAIL on the old record alone), floorplan checks
+     - +5.19 (flow), +5.0 (sign-off)
+     - 0
+     - +6.44 (flow), +5.9 (sign-off)
+     - 0
+     - 0
+     - 20,572
+   * - r30 (:doc:`r30_release`)
+     - 74d5a89
+     - release 2.0 from a clean checkout: make signoff (PASS, ten project checks pass, exit 0), views, release run
+     - +5.19 (flow), +5.0 (sign-off)
+     - 0
+     - +6.44 (flow), +5.9 (sign-off)
+     - 0
+     - 0
+     - 20,572
