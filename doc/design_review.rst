@@ -452,8 +452,8 @@ requirements, the specification's change and the ECO plan, on the first ECO
 round (r26). The cases worked were a segment of several passes, a reset in
 mid-segment (rst_n and ring_rst_n apart), a ring read on the cycle the snapshot
 is taken, scan and clock of the new registers, and the read path's timing. The
-reviewer ran the patched bench (every run passed) and timed both databases in
-sessions of their own. No functional fault was found. The counting in the first
+patched bench was run (every run passed), and both databases were timed, each in
+a session of its own. No functional fault was found. The counting in the first
 pass, the reset values, the read on the snapshot edge (the old value is read,
 as for CANDIDATES_SCORED) and the unmapped probe at 0x004E were worked through
 without a fault.
@@ -519,4 +519,139 @@ without a fault.
        1 one time in eight). Merging nets by sparse patterns as well gave a
        netlist whose proof ended undecided, so nets are merged on even patterns
        alone; the three-step proof decides every ECO netlist.
-     - make eco1-equiv (three steps, exit 0) in CI and make signoff
+     - make eco1-equiv (three steps, exit 0) in CI and make signoff, at
+       release 1.4's commit 3900d58
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0, the next base with release 1.4's register in the RTL
+and spare cells in the floorplan, was reviewed against the requirements and the
+built project of release 1.4. The cases worked were the reach of a cluster
+from the far end of a bank channel, the cells that the kit holds, the flow
+steps that take every SDFH cell for a chain register, the bench's case folder,
+and a metal-only fix on the worst bank path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Ten clusters a band at a pitch of 38.7 um leave the cells at the far end
+       of every bank channel 61 to 77 um from the nearest cluster, beyond a
+       reach of 60 um, in all 18 channels.
+     - serious
+     - One cluster at mid-height in each bank channel, 68 clusters in all, and
+       a reach of at most 45 um.
+     - check-floorplan (spare reach: worst 36.2 um, r29); the check fails with
+       the centre band's middle row removed (check-floorplan-faults, r29)
+   * - S2
+     - The mix named a MUX2, which the kit lacks, and a lower-leakage threshold
+       voltage, whose views the flow does not load, so the spare step would stop
+       on a missing master.
+     - serious
+     - The mix is named by kit cell, all LVT; an AO22 with one of the
+       inverters stands for a mux.
+     - check-floorplan (spare mix: 68 of 68 clusters, r29); the check fails on
+       one SLVT spare (check-floorplan-faults, r29)
+   * - S3
+     - The scan stitch, the clock tree step and the floorplan check take every
+       SDFH cell for a clocked chain register: 136 spare flip-flops with tied
+       clocks stop the stitch (no traceable clock), the tree step and the scan
+       coverage.
+     - serious
+     - The three leave spare_* out and count the spare flip-flops apart, none
+       on a chain, their CLK, D, SE and SI tied low.
+     - make ci through detailed routing; scan-check (every chain shifts,
+       r29); check-floorplan (26,606 of 26,606 scan flops on chains, 136 spare
+       flip-flops apart, none on a chain, r29)
+   * - S4
+     - The locked release 1.4 bench top reads its cases from the ECO copy's
+       folder by default, which release 2.0 no longer builds, so every bench run
+       fails on a missing case file.
+     - serious
+     - The bench top is left out of the lock. Its default returns to
+       tests/cases and it is otherwise release 1.4's; the model and case
+       patches are merged with it.
+     - signoff lock and the bench on RTL and netlist (r29); the bench top's
+       difference from release 1.4's patched file in the run record (r29)
+   * - S5
+     - The mix had no clock gate and no delay cell, so a new enabled register
+       group or a hold fix had no metal-only route, and a spare 60 um away adds
+       about 110 ps at SS to a path whose worst bank segment has 91 ps.
+     - serious
+     - An ICGx2 in every centre band cluster and two HB1xp67 in every cluster,
+       a reach of 45 um, and a fix on a path under about 80 ps of slack at SS
+       uses a nearer cluster or a buffer.
+     - spare-cell map in the hand-off views; reach in check-floorplan (r29)
+
+Minor points of the same review: the constraints set no fanout limit, so each
+tie cell feeds at most 16 pins by the floorplan check's own rule (it fails on
+a tie of 27 pins); the clock tree step deletes buffers and inverters that drive
+nothing, so the spare gates and ties are dont_touch and the gates have no
+output net; and even grid points in the centre band fall on the candidate and
+directory pairs, so the clusters there are placed by query beside them.
+
+Release 2.0 review
+------------------
+
+The spare-cell floorplan and the merged RTL were reviewed as built (r29),
+apart from their design, against the requirements, the plan and the
+specification. The floorplan check was run on the final DEF, on the
+project's faulty copies and on three more faulty copies (a floating spare
+clock pin, a spare resized to NAND2x1p5, a missing centre clock gate), and
+failed on every faulty copy. The spare map was written and read, and the DEF
+was measured for sites, overlaps, halos, blockages, reach by spare type and
+routing use over the clusters. No serious fault was found. The register's
+reset value, first-pass counting, snapshot timing (the snapshot edge comes at
+least four cycles after the last count), clear at segment close, decode of
+0x0040 to 0x004D, refused write and the width of its step were worked through
+without a fault, as were the survival of every spare to the final DEF, their
+legal sites, the cut channel blockages, the tie loads (at most 15 pins), the
+steps that leave spare flip-flops out, and the clusters beside the centre
+macro pairs, which stand on the macros' outer edges away from their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A spare moved 20 um out of its cluster and left movable passed every
+       spare check, since reach is measured to a cluster's mean and the check
+       read no placement status.
+     - minor
+     - The floorplan check requires every spare to be fixed and every
+       cluster to lie within 3.5 x 1.08 um.
+     - check-floorplan-faults (moved_spare fails at spare places), r29
+   * - R2
+     - Outside the centre band no register has a spare clock gate within
+       45 um; the farthest, in the north band, is 152 um away, and the
+       floorplan notes did not say so.
+     - minor
+     - Not changed: the plan holds a clock gate in the centre band clusters
+       only. The floorplan notes give the clock gate's reach, and the
+       floorplan check prints the worst register.
+     - check-floorplan (note line), r29
+   * - R3
+     - Text left from release 1.4: the bench top's comment still speaks of the
+       patched copy, and row E5 above gave a make target that no longer
+       exists as its cover.
+     - minor
+     - Row E5 names release 1.4's commit. The bench top is left as it is,
+       since it may differ from release 1.4's only in its case folder.
+     - —
+
+Not checked in the review: the sign-off's verdict (still running then),
+whether a mutant that reads the live count in place of the snapshot is
+killed, the timing effect of the port register rule in the ECO round, a trial
+metal-only edit with the router, the spares' leakage, and LANES other than 2.

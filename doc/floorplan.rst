@@ -4,12 +4,12 @@ Floorplan
 The die is 389.178 x 319.680 um with a core of 387.018 x 317.520 um (aspect
 1.219), fixed at RTL freeze for 56% utilization of 16,087 um2 of cells and
 52,668 um2 of 40 macros at LANES = 2. After routing and the ECO round the cells
-take 59.4% of the core. ``flow/floorplan.tcl`` places every macro by query, and
+take 59.7% of the core. ``flow/floorplan.tcl`` places every macro by query, and
 its log lists each macro's origin and orientation. The positions on this page
-come from ``make floorplan-report`` on the final database of run r25
-(commit 4d77dfb); ``runs/r25_floorplan_report.txt`` holds an excerpt.
+come from ``make floorplan-report`` on the final database of run r30
+(commit 74d5a89); ``runs/r30_floorplan_report.txt`` holds an excerpt.
 
-.. image:: ../runs/r25_units.png
+.. image:: ../runs/r30_units.png
    :width: 560
    :alt: Cells of mancos_tm coloured by unit over the two bank rows
 
@@ -74,43 +74,42 @@ centroid of each group's cells, and what holds each group there.
      - Band
      - What holds them there
    * - Edge 0: grant (6 cells), request (45 per lane) and bank pointers
-     - 252 to 270, 153 to 157
+     - 272 to 297, 131 to 133
      - centre
      - The lanes' page walk and the allocator, which they feed and are fed by,
-       around (255 to 270, 146 to 161)
+       around (265 to 291, 122 to 145)
    * - Edge 1: bank request at the pins, groups 0 and 1
-     - 156 and 279, 275
-     - north band
+     - 171 and 285, 276
+     - north row's channels, near their top
      - The 80 address, chip-enable and write-enable pins of each group at the
        top of the north row (y 283)
    * - Edge 1: bank request at the pins, groups 2 and 3
-     - 149 and 295, 107 to 109
+     - 149 and 294, 110 to 113
      - centre, at its south edge
      - The same pins at the top of the south row (y 102), next to the centre
        band
    * - Edge 3: group response, groups 0 and 1
-     - 174 and 252, 177 to 192
-     - centre, at its north edge
+     - 168 and 250, 166 to 177
+     - centre, in its north half
      - The 1,008 read pins of each group at the bottom of the north row
        (y 221)
    * - Edge 3: group response, groups 2 and 3
-     - 176 and 236, 18 to 21
+     - 178 and 242, 17 to 18
      - south band
      - The 1,008 read pins of each group at the bottom of the south row
        (y 40), which face the south band
    * - Edge 4: centre response
-     - lane 0 (172, 105), lane 1 (201, 33)
-     - centre and the south row's channels
-     - Pulled between the north groups' registers at the centre band's north
-       edge and the south groups' in the south band; lane 1's sits lower
-       because its own lane input and first stages lie south
+     - lane 0 (180, 106), lane 1 (200, 106)
+     - the centre band's south edge
+     - Pulled between the north groups' registers in the centre band's north
+       half and the south groups' in the south band
    * - Edge 5: lane input
-     - lane 0 (163, 89), lane 1 (198, 58)
+     - lane 0 (177, 92), lane 1 (198, 95)
      - centre and the south row's channels
      - Its edge-4 registers and the lane's first scoring stage
 
-The lanes fill the middle of the centre band between x 75 and 324, and each
-reaches into the pin channels of the south row towards the south groups'
+The lanes fill the middle of the centre band (their cells' centroids lie at
+x 182 and 233), and each reaches into the pin channels of the south row towards the south groups'
 response registers. The dispatcher and the allocator sit east of the lanes, the
 sorters and arbiter at the east end next to the candidate stores and the match
 pins. M5 to M7 over the bank rows carry the crossbar wires.
@@ -129,8 +128,8 @@ Bank-to-lane paths
 
 ``make bank-report`` gives the setup slack at SS, the hold slack at FF and the
 routed length of every segment of every bank-to-lane path, and the latency from
-every bank to every lane input register. The figures below come from run r25
-with the flow's own extraction of the final database; ``runs/r25_bank_report.txt``
+every bank to every lane input register. The figures below come from run r30
+with the flow's own extraction of the final database; ``runs/r30_bank_report.txt``
 holds the latency table and the worst and best paths. Segments from edge 1 to
 edge 3 start or end at a macro, whose timing view is typical only, so their
 figures are estimates.
@@ -143,22 +142,105 @@ figures are estimates.
    * - Latency from every bank to every lane
      - 5 cycles (request, bank, and three read edges), within the bound of 7
    * - Worst bank
-     - bank 3 (group 0, bank 3) to both lanes, 90.9 ps on edge 0 to 1
+     - bank 2 (group 0, bank 2) to both lanes, 93.5 ps on edge 0 to 1
    * - Best bank
-     - bank 24 (group 3, bank 0) to both lanes, no segment under 227.8 ps
-       but the shared edge 4 to 5
+     - bank 24 (group 3, bank 0) to lane 0, no segment under 201.8 ps but the
+       shared edge 4 to 5
    * - Least hold slack
-     - 12.3 ps on edge 3 to 4 (group response to centre response of lane 0),
+     - 12.9 ps on edge 3 to 4 (group response to centre response of lane 0),
        a segment that several banks share
 
 Edge 0 to 1 binds every bank. The grant registers sit in the allocator in the
-centre band at about (264, 155), and each group's edge-1 registers sit next to
-its macros' address pins: above the north row for groups 0 and 1, which are
-reached across that row, and at the top of the south row for groups 2 and 3.
-For bank 3 the path runs from grant register 4 at (262, 153) to its address
-register at (133, 288), above the north row, 265 um away in x and y with 389 um
-of wire, and the grant fans out to every bank of the group. Group 3's address registers sit just below the allocator,
-and bank 26's path, 53 um in x and y, is the shortest request path.
+centre band at about (285, 131), and each group's edge-1 registers sit next to
+its macros' address pins: at the top of the north row for groups 0 and 1,
+which are reached across that row, and at the top of the south row for groups
+2 and 3. For bank 2 the path runs from grant register 2 at (291, 129) to its
+address register at (162, 293), 293 um away in x and y with 353 um of wire,
+and the grant fans out to every bank of the group.
+
+Spare cells
+-----------
+
+68 clusters of spare cells let a later fix be made in metal alone. Each
+cluster holds one mix of LVT cells, placed in four rows of about 3 um with a
+site between cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - NAND2x1
+     - 3
+     - TIEHIx1
+   * - NOR2x1, INVx1
+     - 3 each
+     - TIELOx1
+   * - AOI22x1
+     - 2
+     - TIELOx1
+   * - OAI22x1
+     - 2
+     - TIEHIx1
+   * - AO22x1 (a two-input mux with one of the inverters)
+     - 1
+     - TIELOx1
+   * - XOR2x1, BUFx2, BUFx4
+     - 1 each
+     - TIELOx1
+   * - HB1xp67 (hold delay)
+     - 2
+     - TIELOx1
+   * - SDFHx1 (CLK, D, SE and SI tied)
+     - 2
+     - TIELOx1
+   * - ICGx2 (centre band clusters only; CLK, ENA and SE tied)
+     - 1
+     - TIELOx1
+   * - TIEHIx1, TIELOx1
+     - 1 and 3
+     - each feeds at most 16 pins
+
+Every output is left open. That is 25 cells a cluster and 26 in the centre
+band, 1,730 in all. ``flow/spares.tcl`` places them after global placement,
+from the bands, the bank channels, the channel mouths' blockages and the centre
+macro pairs that it finds by query. Each cluster goes to the free place on the
+site grid nearest its target, clear of taps, halos, the mouths and the centre
+macro pairs with two rows of margin. The clusters are FIRM, so placement,
+repair, hold insertion and filler insertion go around them. Where a cluster
+lies in a channel, the channel's density-limited blockage is cut around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Count
+     - Centres (um)
+   * - North band (``spare_n00`` to ``n09``)
+     - 10
+     - y 303.2, x 20.4 to 368.7 at a pitch of 38.7
+   * - Centre band (``spare_c00`` to ``c29``)
+     - 30
+     - three rows at y 122.3, 154.2 and 186.0, x as the north band; in the
+       middle row c13, c18 and c19 stand at x 135.9, 321.8 and 371.2, beside
+       the directory and candidate pairs
+   * - South band (``spare_s00`` to ``s09``)
+     - 10
+     - y 10.8, x as the north band
+   * - Bank channels (``spare_b00`` to ``b17``)
+     - 18
+     - mid-height of each channel, y 244.9 (north row) and 63.5 (south row),
+       x 22.5 to 366.4 at the pair pitch of 42.984
+
+A cell in a channel's mouth is at most about 42 um from its channel's cluster,
+and a cell of a band at most about 36 um from its nearest cluster.
+``make check-floorplan`` measures the reach from every standard cell but taps
+and fill and prints the worst one. It also checks that every spare is fixed and
+that each cluster lies within 3.5 x 1.08 um. Only the centre band's clusters
+hold a clock gate, so a register in the north or south band or in a bank
+channel can be up to 152 um from the nearest spare clock gate (the check
+prints the worst register, with no limit).
 
 Pins
 ----
