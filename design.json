@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=limits",
       "+test=contention_free,commit",
-      "+test=align",
+      "+test=align,first_order",
       "+test=ring,under_cut",
       "+test=core_reset,pass_reset",
       "+test=ring_reset",

@@ -132,9 +132,9 @@ Transport::
     q1 = q + ((E * q) >> 16)
     v_x = c00 + ((D * c20) >> 11) + ((D * ((D * c22) >> 12)) >> 12)
     v_z = c11 + ((D * c31) >> 11) + ((D * ((D * c33) >> 12)) >> 12)
-    v_s = c22 + ms_s
+    v_s = c22 + ((K * c42) >> 11) + ((K * ((K * c44) >> 12)) >> 12) + ms_s
     v_t = c33 + ms_t
-    v_q = c44 + ev
+    v_q = c44 + ((E * c44) >> 15) + ((E * ((E * c44) >> 16)) >> 16) + ev
 
 Each parameter p1 becomes ``sat14(p1 >> 10)`` in the record. Each variance
 becomes an 8-bit floating-point code, ``enc8(v)``, with a 4-bit exponent e and a

@@ -55,6 +55,23 @@ def make_config(cut=0x180, window_slice=1, window_bin=1, edges=tm.DEFAULT_EDGES,
         tm.Transport(tpc[0], tpc[1], materials(*tpc[2])))
 
 
+def qpt_variance(eloss, c44):
+    return c44 + ((eloss * c44) >> 15) + ((eloss * ((eloss * c44) >> 16)) >> 16)
+
+
+def qpt_covariance(eloss, variance):
+    """Smallest 24-bit c44 whose transported variance reaches the given one."""
+    low = -(1 << 23)
+    high = (1 << 23) - 1
+    while low < high:
+        middle = (low + high) // 2
+        if qpt_variance(eloss, middle) >= variance:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
 # tracks
 
 class Tracks:
@@ -80,7 +97,7 @@ class Tracks:
         coarse = self.rng.randrange(low + 40, high - 40) if high - low > 100 else (low + high) // 2
         return self.state(slice_index, (coarse << 10) + self.rng.randrange(1024))
 
-    def unpropagate(self, state, detector):
+    def unpropagate(self, state, detector, preferred=None):
         transport = self.config.its if detector == "its" else self.config.tpc
         edges = self.config.edges
         x, z, s, t, q = state
@@ -98,6 +115,12 @@ class Tracks:
                 if tm.curvature_bin(guess, edges) == b:
                     qpt = guess
                     break
+
+        # Two bins can both map onto themselves, so take the preferred one if it does
+        if preferred is not None:
+            guess = (q * 65536) // (65536 + transport.material[preferred].eloss)
+            if tm.curvature_bin(guess, edges) == preferred:
+                qpt = guess
         snp = s - ((transport.curvature * qpt) >> 12)
         phi = x - ((transport.distance * snp) >> 12)
         zed = z - ((transport.distance * t) >> 12)
@@ -146,16 +169,18 @@ class Tracks:
 
         # pick the covariance that transports to these variances
         material = transport.material[tm.curvature_bin(params[4], self.config.edges)]
-        c22 = clamp24(variances[2] - material.ms_snp)
+        k = transport.curvature
+        c44 = qpt_covariance(material.eloss, variances[4] - material.eloss_var)
+        c42 = rng.randrange(-1, 2) * rng.randrange(0, min(abs(c44), 1 << 20) // 8 + 1)
+        c22 = clamp24(variances[2] - material.ms_snp - ((k * c42) >> 11) - ((k * ((k * c44) >> 12)) >> 12))
         c33 = clamp24(variances[3] - material.ms_tgl)
-        c44 = clamp24(variances[4] - material.eloss_var)
         c20 = rng.randrange(-1, 2) * rng.randrange(0, min(abs(c22), 1 << 20) // 8 + 1)
         c31 = rng.randrange(-1, 2) * rng.randrange(0, min(abs(c33), 1 << 20) // 8 + 1)
         c00 = clamp24(variances[0] - ((d * c20) >> 11) - ((d * ((d * c22) >> 12)) >> 12))
         c11 = clamp24(variances[1] - ((d * c31) >> 11) - ((d * ((d * c33) >> 12)) >> 12))
-        unused = [rng.randrange(-500, 500) for _ in range(8)]
+        unused = [rng.randrange(-500, 500) for _ in range(7)]
         covariance = [c00, unused[0], c11, c20, unused[1], c22, unused[2], c31, unused[3], c33,
-                      unused[4], unused[5], unused[6], unused[7], c44]
+                      unused[4], unused[5], c42, unused[6], c44]
         return params + covariance
 
     def record(self, fields, detector):
@@ -1217,11 +1242,221 @@ def case_pass_reset():
         raise RuntimeError("pass_reset case needs several passes, then one pass with matches")
 
 
+# First-order snp and q/pT variances
+
+LIMIT = 1 << 23
+
+
+def untransported(propagate, fields, transport, edges, index):
+    record = propagate(fields, transport, edges, index)
+    material = transport.material[record.bin]
+    variances = list(record.variances)
+    variances[2] = tm.enc8(fields[10] + material.ms_snp)
+    variances[4] = tm.enc8(fields[19] + material.eloss_var)
+    return record._replace(variances=tuple(variances))
+
+
+def untransported_results(case):
+    """Segment results of a case with snp and q/pT variances left as they arrive."""
+    first_order = tm.propagate
+
+    # The matcher looks up propagate in the model at every track, so swap it
+    # for the run and put it back after.
+    tm.propagate = lambda *arguments: untransported(first_order, *arguments)
+    try:
+        results, _ = tm.Matcher().run(case.its, case.tpc, case.ops)
+    finally:
+        tm.propagate = first_order
+    return results
+
+
+def directed_fields(snp, c44):
+    covariance = [2000, 0, 2000, 0, 0, 1000, 0, 0, 0, 2000, 0, 0, 0, 0, c44]
+    return [102400, 0, snp, 0, 0] + covariance
+
+
+def first_order_materials(rng):
+    elosses = [rng.randrange(-32768, 32768) for _ in range(tm.BINS)]
+    low, high = rng.sample(range(tm.BINS), 2)
+    elosses[low] = -32768
+    elosses[high] = 32767
+    return tuple(tm.Material(rng.randrange(0, 1500), rng.randrange(0, 1500), eloss, rng.randrange(0, 1500))
+                 for eloss in elosses)
+
+
+def first_order_config(rng, its_curvature, tpc_curvature):
+    its_distance = rng.choice((-1, 1)) * rng.randrange(500, 6000)
+    tpc_distance = rng.choice((-1, 1)) * rng.randrange(500, 6000)
+
+    # keep both detectors' inputs in range, with q/pT doubled by the largest energy loss
+    distance = max(abs(its_distance), abs(tpc_distance), 4096) / 4096
+    curvature = max(abs(its_curvature), abs(tpc_curvature), 4096) / 4096
+    qpt_reach = int(min(1_900_000, 1_500_000 / (distance * curvature)) / 2)
+    coarse = qpt_reach >> 10
+    edges = tuple(round(coarse * f) for f in (-0.75, -0.5, -0.25, 0.0, 0.25, 0.5, 0.75))
+    config = tm.Config(
+        0x180, 1, 1, edges,
+        tm.Transport(its_distance, its_curvature, first_order_materials(rng)),
+        tm.Transport(tpc_distance, tpc_curvature, first_order_materials(rng)))
+    reach = (int(1_500_000 / distance), int(1_200_000 / distance), qpt_reach)
+    return config, reach
+
+
+def covariance_terms(rng, kind, sigma):
+    """c22, c42 and c44 of one track."""
+    c22 = round(sigma[2] ** 2)
+    if kind == "usual":
+        c44 = round(sigma[4] ** 2)
+        c42 = round(rng.uniform(-0.9, 0.9) * sigma[2] * sigma[4])
+    elif kind == "wide":
+        c44 = rng.randrange(1 << 10, 1 << 18)
+        c42 = round(rng.uniform(-1.0, 1.0) * math.sqrt(c22 * c44))
+    elif kind == "large":
+        c44 = rng.choice((LIMIT - 1, rng.randrange(LIMIT // 2, LIMIT)))
+        c42 = rng.choice((LIMIT - 1, -LIMIT, rng.randrange(-LIMIT, LIMIT)))
+    else:
+        c44 = rng.choice((-LIMIT, -rng.randrange(LIMIT // 2, LIMIT)))
+        c42 = rng.choice((LIMIT - 1, -LIMIT, rng.randrange(-LIMIT, LIMIT)))
+    return c22, c42, c44
+
+
+def first_order_fields(tracks, state, detector, kind, preferred=None):
+    rng = tracks.rng
+    low, high = ITS_SIGMA if detector == "its" else TPC_SIGMA
+    sigma = [rng.uniform(low, high) for _ in range(5)]
+
+    # draw the covariance, with the snp and q/pT terms of the given kind
+    covariance = []
+    for row in range(5):
+        for column in range(row + 1):
+            if row == column:
+                covariance.append(round(sigma[row] ** 2))
+            else:
+                covariance.append(round(rng.uniform(-0.2, 0.2) * sigma[row] * sigma[column]))
+    covariance[5], covariance[12], covariance[14] = covariance_terms(rng, kind, sigma)
+
+    # spread the state by the transported variances
+    record = tracks.record(tracks.unpropagate(state, detector, preferred) + covariance, detector)
+    spread = [64.0 * math.sqrt(tm.dec8(code)) for code in record.variances]
+    noisy = [p + round(rng.gauss(0.0, sg)) for p, sg in zip(state, spread)]
+    return [clamp24(v) for v in tracks.unpropagate(noisy, detector, preferred)] + covariance
+
+
+def binned_state(tracks, reach, detector, bin_index):
+    """A state whose input q/pT lies in the given bin of one detector."""
+    rng = tracks.rng
+    transport = tracks.config.its if detector == "its" else tracks.config.tpc
+    eloss = transport.material[bin_index].eloss
+    outer = (2 * reach[2]) >> 10
+    edges = (-outer,) + tuple(tracks.config.edges) + (outer,)
+    while True:
+        state = tracks.bounded_state(reach)
+        qpt = (rng.randrange(edges[bin_index], edges[bin_index + 1]) << 10) + rng.randrange(1024)
+        state[4] = qpt + ((eloss * qpt) >> 16)
+        inputs = tracks.unpropagate(state, detector, bin_index)
+        landed = tm.curvature_bin(inputs[4], tracks.config.edges) == bin_index
+        if landed and max(abs(v) for v in inputs) < LIMIT - 100_000:
+            return state
+
+
+# kinds of snp and q/pT covariance, by weight
+FIRST_ORDER_KINDS = ("usual",) * 4 + ("wide",) * 3 + ("large",) * 2 + ("negative",)
+
+
+def first_order_tracks(case, reach, its_extra=6, tpc_extra=60):
+    tracks = case.tracks()
+    rng = case.rng
+    its = []
+    tpc = []
+
+    # Put one track of each pair in a chosen bin: every bin of both material
+    # tables twice, and the bins of extreme energy loss twice more.
+    chosen = []
+    for detector, transport in (("its", case.config.its), ("tpc", case.config.tpc)):
+        extreme = [b for b, m in enumerate(transport.material) if m.eloss in (-32768, 32767)]
+        chosen += [(detector, b) for b in list(range(tm.BINS)) * 2 + extreme * 2]
+
+    # pair tracks, never with negative terms on both sides
+    for detector, bin_index in chosen:
+        state = binned_state(tracks, reach, detector, bin_index)
+        kinds = ("negative",) * 2
+        while kinds == ("negative",) * 2:
+            kinds = (rng.choice(FIRST_ORDER_KINDS), rng.choice(FIRST_ORDER_KINDS))
+        preferred = {detector: bin_index}
+        its.append(first_order_fields(tracks, state, "its", kinds[0], preferred.get("its")))
+        tpc.append(first_order_fields(tracks, state, "tpc", kinds[1], preferred.get("tpc")))
+
+    # add unrelated tracks
+    its += [first_order_fields(tracks, tracks.bounded_state(reach), "its", rng.choice(FIRST_ORDER_KINDS))
+            for _ in range(its_extra)]
+    tpc += [first_order_fields(tracks, tracks.bounded_state(reach), "tpc", rng.choice(FIRST_ORDER_KINDS))
+            for _ in range(tpc_extra)]
+    rng.shuffle(its)
+    rng.shuffle(tpc)
+    return its, tpc
+
+
+def case_first_order():
+    case = Case("first_order", 1405)
+    rng = case.rng
+
+    # Let K = 4096 carry the ITS track's large q/pT variance into snp, which
+    # takes the pair's chi-square from 825 sixteenths down to 3.
+    case.write({tm.REG_ITS_TRANSPORT: 0x10000000, tm.REG_CHI2_CUT: 0x0100, tm.REG_WINDOW: 0x31})
+    case.commit()
+    case.segment(0xD0, [directed_fields(0, 1 << 20)], [directed_fields(20480, 2000)])
+
+    # transport with extreme, random and small coefficients on both detectors
+    small = 600
+    curvatures = ((32767, -32768), (-32768, 32767),
+                  (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)),
+                  (rng.randrange(-small, small), rng.randrange(-small, small)))
+    for n, (its_curvature, tpc_curvature) in enumerate(curvatures):
+        config, reach = first_order_config(rng, its_curvature, tpc_curvature)
+        case.reconfigure(config)
+        print(f"  ITS D {config.its.distance} K {its_curvature}, TPC D {config.tpc.distance}"
+              f" K {tpc_curvature}, edges {config.edges}")
+        its, tpc = first_order_tracks(case, reach)
+        case.segment(0xD1 + n, its, tpc)
+    results = case.finish()
+    old = untransported_results(case)
+
+    # check the directed segment under both variance rules
+    pairs = [(r.its_records[0], next(iter(r.binning.banks.values()))) for r in (results[0], old[0])]
+    chi2 = [tm.chi2(its, tpc) for its, tpc in pairs]
+    beats = [[b.data for b in r.beats] for r in (results[0], old[0])]
+    for words, value, rule in zip(beats, chi2, ("first-order", "untransported")):
+        print(f"  segment 0xd0 with {rule} variances: chi-square {value},"
+              f" beats {' '.join(f'{w:016x}' for w in words)}")
+    if beats[0] != [0x0000000300000000, tm.trailer_word(0xD0, 1, 0, 0, 1)]:
+        raise RuntimeError("first_order directed segment does not give one match at chi-square 3")
+    if beats[1] != [tm.trailer_word(0xD0, 0, 0, 0, 1)] or chi2[1] != 825:
+        raise RuntimeError("first_order directed segment also matches without the transport terms")
+
+    # check that untransported variances change every other segment's matches
+    for r, wrong in zip(results[1:], old[1:]):
+        expected = {b.data for b in r.beats[:-1]}
+        other = {b.data for b in wrong.beats[:-1]}
+        print(f"  segment 0x{r.number:02x} with untransported variances: {len(expected - other)} of"
+              f" {len(expected)} match beats lost, {len(other - expected)} of {len(other)} new")
+        if len(expected - other) < 8 or r.passes != (1, 1):
+            raise RuntimeError(f"first_order segment 0x{r.number:02x} barely depends on the transport terms")
+
+        # check that a matched track crosses each extreme energy loss
+        matched = {"its": {r.its_records[m.its_index].bin for m in r.matches},
+                   "tpc": {r.binning.banks[(m.bank, m.address)].bin for m in r.matches}}
+        for detector, transport in (("its", r.config.its), ("tpc", r.config.tpc)):
+            extreme = {b for b, m in enumerate(transport.material) if m.eloss in (-32768, 32767)}
+            if not extreme <= matched[detector]:
+                raise RuntimeError(f"first_order segment 0x{r.number:02x} has no {detector} match"
+                                   f" in bins {sorted(extreme - matched[detector])}")
+
+
 def main():
     started = time.time()
     for build in (case_basic, case_workload, case_limits, case_overflow, case_contention_free,
                   case_commit, case_align, case_ring, case_full, case_shared, case_boundary,
-                  case_pass_reset):
+                  case_pass_reset, case_first_order):
         build()
     print(f"all cases written in {time.time() - started:.1f} s")
 

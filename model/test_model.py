@@ -95,6 +95,65 @@ class Geometry(unittest.TestCase):
         self.assertEqual(sorted(tm.dispatch_order(1000)), list(range(1000)))
 
 
+def transported(curvature, eloss, c22, c42, c44, ms_snp=0, eloss_var=0):
+    fields = plain_fields()
+    fields[10] = c22
+    fields[17] = c42
+    fields[19] = c44
+    material = (tm.Material(ms_snp, 0, eloss, eloss_var),) * tm.BINS
+    return tm.propagate(fields, tm.Transport(0, curvature, material), tm.DEFAULT_EDGES, 0)
+
+
+class Transport(unittest.TestCase):
+    def test_snp_variance(self):
+        # expect c22 - 900 + 2250 + ms_s
+        r = transported(-6144, 0, 2000, 300, 1000, ms_snp=40)
+        self.assertEqual(r.variances[2], tm.enc8(3390))
+        self.assertEqual(r.variances[2], 0x8A)
+
+        # floor a small negative cross term to -1
+        r = transported(3, 0, 40, -5, 0)
+        self.assertEqual(r.variances[2], tm.enc8(39))
+
+        # move a large q/pT variance into snp by the coefficient alone
+        r = transported(4096, 0, 1000, 0, 1 << 20)
+        self.assertEqual(r.variances[2], 0xFF)
+        self.assertEqual(transported(0, 0, 1000, 0, 1 << 20).variances[2], tm.enc8(1000))
+
+    def test_qpt_variance(self):
+        # halve q/pT with E = -32768, which quarters its variance
+        r = transported(0, -32768, 0, 0, 10000, eloss_var=7)
+        self.assertEqual(r.variances[4], tm.enc8(2507))
+
+        # expect c44 + 65534 + 16383 + ev
+        r = transported(0, 32767, 0, 0, 65536, eloss_var=7)
+        self.assertEqual(r.variances[4], tm.enc8(147460))
+        self.assertEqual(r.variances[4], 0xE2)
+
+        # keep both variances under zero coefficients
+        r = transported(0, 0, 500, 1 << 22, 3000, ms_snp=11, eloss_var=13)
+        self.assertEqual(r.variances[2:5:2], (tm.enc8(511), tm.enc8(3013)))
+
+    def test_first_order_bounds(self):
+        rng = random.Random(11)
+        limit = 1 << 23
+        for _ in range(3000):
+            k = rng.choice((-32768, 32767, rng.randrange(-32768, 32768)))
+            e = rng.choice((-32768, 32767, rng.randrange(-32768, 32768)))
+            c22, c42, c44 = (rng.randrange(-limit, limit) >> rng.randrange(20) for _ in range(3))
+            r = transported(k, e, c22, c42, c44)
+
+            # Each shift floors, and the inner one is scaled by the
+            # coefficient, so the result lies within a few units of the
+            # exact product of the Jacobian and the covariance.
+            snp = c22 + 2 * k * c42 / 4096 + (k / 4096) ** 2 * c44
+            qpt = (1 + e / 65536) ** 2 * c44
+            snp_slack = abs(k) / 4096 + 3
+            qpt_slack = abs(e) / 65536 + 3
+            self.assertTrue(tm.enc8(int(snp - snp_slack)) <= r.variances[2] <= tm.enc8(int(snp + snp_slack)))
+            self.assertTrue(tm.enc8(int(qpt - qpt_slack)) <= r.variances[4] <= tm.enc8(int(qpt + qpt_slack)))
+
+
 class ChiSquare(unittest.TestCase):
     def test_terms(self):
         # vs = 16: p = 4, m = 0, R = 4096

@@ -277,20 +277,21 @@ def propagate(fields, transport, edges, index):
     material = transport.material[bin_index]
     d = transport.distance
     k = transport.curvature
+    e = material.eloss
 
     # transport the parameters
     x1 = x + ((d * s) >> 12)
     z1 = z + ((d * t) >> 12)
     s1 = s + ((k * q) >> 12)
     t1 = t
-    q1 = q + ((material.eloss * q) >> 16)
+    q1 = q + ((e * q) >> 16)
 
     # transport the diagonal variances
     v_x = c00 + ((d * c20) >> 11) + ((d * ((d * c22) >> 12)) >> 12)
     v_z = c11 + ((d * c31) >> 11) + ((d * ((d * c33) >> 12)) >> 12)
-    v_s = c22 + material.ms_snp
+    v_s = c22 + ((k * c42) >> 11) + ((k * ((k * c44) >> 12)) >> 12) + material.ms_snp
     v_t = c33 + material.ms_tgl
-    v_q = c44 + material.eloss_var
+    v_q = c44 + ((e * c44) >> 15) + ((e * ((e * c44) >> 16)) >> 16) + material.eloss_var
 
     params = tuple(sat14(p >> 10) for p in (x1, z1, s1, t1, q1))
     variances = tuple(enc8(v) for v in (v_x, v_z, v_s, v_t, v_q))

@@ -9,7 +9,7 @@ module tm_propagator
   input  logic rst,
   input  logic scan_en,
   input  logic in_valid,
-  // Twelve of the twenty fields take part, and an ITS index has ten bits
+  // Thirteen of the twenty fields take part, and an ITS index has ten bits
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [479:0] in_data,
   input  logic [12:0] in_index,
@@ -63,13 +63,31 @@ module tm_propagator
     curvature_two <= curvature_two_next;
   end
 
-  // Stage 0: input register
+  // Stage 0: input register, curvature bin and its energy-loss coefficient
   logic valid0;
   logic gclk0;
   logic signed [23:0] x0, z0, s0, t0, q0;
-  logic signed [23:0] c00_0, c11_0, c20_0, c22_0, c31_0, c33_0, c44_0;
-  logic [6:0] above0;
+  logic signed [23:0] c00_0, c11_0, c20_0, c22_0, c31_0, c33_0, c42_0, c44_0;
+  logic [2:0] bin_count;
+  logic [2:0] bin0;
+  logic [7:0] eloss_negative_next, eloss_one_next, eloss_two_next;
+  logic [7:0] eloss_negative0, eloss_one0, eloss_two0;
   logic [INDEX_BITS-1:0] index0;
+
+  // Count the edges at or below the track; the bin selects the coefficient for the first products
+  always_comb begin
+    bin_count = '0;
+    for (int k = 0; k < 7; k++) begin
+      bin_count = bin_count + 3'($signed(in_data[4*24+10 +: 14]) >= $signed(bin_edge[k]));
+    end
+  end
+
+  tm_booth_recode u_recode_eloss_first (
+    .value(transport.material[bin_count].eloss),
+    .negative(eloss_negative_next),
+    .one(eloss_one_next),
+    .two(eloss_two_next)
+  );
 
   tm_clock_gate u_cg_stage0 (
     .clk(clk),
@@ -90,19 +108,22 @@ module tm_propagator
     c22_0 <= in_data[10*24 +: 24];
     c31_0 <= in_data[12*24 +: 24];
     c33_0 <= in_data[14*24 +: 24];
+    c42_0 <= in_data[17*24 +: 24];
     c44_0 <= in_data[19*24 +: 24];
-    // Compare with the bin edges here, to keep the comparators off the products' inputs
-    for (int k = 0; k < 7; k++) begin
-      above0[k] <= $signed(in_data[4*24+10 +: 14]) >= $signed(bin_edge[k]);
-    end
+    bin0 <= bin_count;
+    eloss_negative0 <= eloss_negative_next;
+    eloss_one0 <= eloss_one_next;
+    eloss_two0 <= eloss_two_next;
     index0 <= in_index[INDEX_BITS-1:0];
   end
 
-  // Stage 1: products split into the low and high four Booth digits, curvature bin
+  // Stage 1: products split into the low and high four Booth digits
   // Only bits 32:8 of a low half reach the sums, and the variance sums drop the top bit.
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [32:0] ds_low, dt_low, kq_low, d20_low, d22_low, d31_low, d33_low;
   logic signed [32:0] ds_high, dt_high, kq_high, d20_high, d22_high, d31_high, d33_high;
+  logic signed [32:0] k42_low, k44_low, e44_low;
+  logic signed [32:0] k42_high, k44_high, e44_high;
   /* verilator lint_on UNUSEDSIGNAL */
 
   tm_booth_product #(.WIDTH(24)) u_ds (
@@ -168,23 +189,43 @@ module tm_propagator
     .high(d33_high)
   );
 
+  tm_booth_product #(.WIDTH(24)) u_k42 (
+    .negative(curvature_negative),
+    .one(curvature_one),
+    .two(curvature_two),
+    .value(c42_0),
+    .low(k42_low),
+    .high(k42_high)
+  );
+
+  tm_booth_product #(.WIDTH(24)) u_k44 (
+    .negative(curvature_negative),
+    .one(curvature_one),
+    .two(curvature_two),
+    .value(c44_0),
+    .low(k44_low),
+    .high(k44_high)
+  );
+
+  tm_booth_product #(.WIDTH(24)) u_e44 (
+    .negative(eloss_negative0),
+    .one(eloss_one0),
+    .two(eloss_two0),
+    .value(c44_0),
+    .low(e44_low),
+    .high(e44_high)
+  );
+
   logic valid1;
   logic gclk1;
   logic signed [24:0] ds_low1, dt_low1, kq_low1, d20_low1, d22_low1, d31_low1, d33_low1;
-  logic signed [32:0] ds_high1, dt_high1, kq_high1;
-  logic signed [31:0] d20_high1, d22_high1, d31_high1, d33_high1;
+  logic signed [24:0] k42_low1, k44_low1, e44_low1;
+  logic signed [32:0] ds_high1, dt_high1, kq_high1, e44_high1;
+  logic signed [31:0] d20_high1, d22_high1, d31_high1, d33_high1, k42_high1, k44_high1;
   logic signed [23:0] x1, z1, s1, q1, c00_1, c11_1, c22_1, c33_1, c44_1;
   logic [13:0] tgl1;
-  logic [2:0] bin_count;
   logic [2:0] bin1;
   logic [INDEX_BITS-1:0] index1;
-
-  always_comb begin
-    bin_count = '0;
-    for (int k = 0; k < 7; k++) begin
-      bin_count = bin_count + 3'(above0[k]);
-    end
-  end
 
   tm_clock_gate u_cg_stage1 (
     .clk(clk),
@@ -208,7 +249,13 @@ module tm_propagator
     d31_high1 <= d31_high[31:0];
     d33_low1 <= d33_low[32:8];
     d33_high1 <= d33_high[31:0];
-    bin1 <= bin_count;
+    k42_low1 <= k42_low[32:8];
+    k42_high1 <= k42_high[31:0];
+    k44_low1 <= k44_low[32:8];
+    k44_high1 <= k44_high[31:0];
+    e44_low1 <= e44_low[32:8];
+    e44_high1 <= e44_high;
+    bin1 <= bin0;
     x1 <= x0;
     z1 <= z0;
     s1 <= s0;
@@ -226,6 +273,8 @@ module tm_propagator
   logic signed [32:0] phi_sum, z_sum, snp_sum;
   logic signed [31:0] d22_sum, d33_sum;
   logic signed [31:0] vx_sum, vz_sum;
+  logic signed [31:0] vs_sum, k44_sum;
+  logic signed [33:0] vq_sum, e44_sum;
 
   // Fold the addend in scaled up so that one shift gives the floor of the sum
   // The variance sums are one bit narrower, since their top bit is never kept.
@@ -236,13 +285,19 @@ module tm_propagator
   assign d33_sum = d33_high1 + 32'(d33_low1);
   assign vx_sum = (32'(c00_1) <<< 3) + d20_high1 + 32'(d20_low1);
   assign vz_sum = (32'(c11_1) <<< 3) + d31_high1 + 32'(d31_low1);
+  assign vs_sum = (32'(c22_1) <<< 3) + k42_high1 + 32'(k42_low1);
+  assign k44_sum = k44_high1 + 32'(k44_low1);
+  assign vq_sum = (34'(c44_1) <<< 7) + 34'(e44_high1) + 34'(e44_low1);
+  assign e44_sum = 34'(e44_high1) + 34'(e44_low1);
 
   logic valid2;
   logic gclk2;
   logic [13:0] phi2, z2, snp2, tgl2;
-  logic signed [27:0] w22_2, w33_2;
-  logic signed [28:0] vx_partial2, vz_partial2;
-  logic signed [23:0] q2, c22_2, c33_2, c44_2;
+  logic signed [27:0] w22_2, w33_2, w44_2;
+  logic signed [28:0] vx_partial2, vz_partial2, vs_partial2;
+  logic signed [26:0] vq_partial2;
+  logic signed [23:0] u44_2;
+  logic signed [23:0] q2, c33_2;
   logic [7:0] eloss_negative2, eloss_one2, eloss_two2;
   logic [7:0] eloss_negative, eloss_one, eloss_two;
   logic [2:0] bin2;
@@ -272,10 +327,12 @@ module tm_propagator
     w33_2 <= 28'(d33_sum >>> 4);
     vx_partial2 <= 29'(vx_sum >>> 3);
     vz_partial2 <= 29'(vz_sum >>> 3);
+    vs_partial2 <= 29'(vs_sum >>> 3);
+    w44_2 <= 28'(k44_sum >>> 4);
+    vq_partial2 <= 27'(vq_sum >>> 7);
+    u44_2 <= 24'(e44_sum >>> 8);
     q2 <= q1;
-    c22_2 <= c22_1;
     c33_2 <= c33_1;
-    c44_2 <= c44_1;
     eloss_negative2 <= eloss_negative;
     eloss_one2 <= eloss_one;
     eloss_two2 <= eloss_two;
@@ -286,8 +343,9 @@ module tm_propagator
   // Stage 3: second products of the variance chain, energy loss, material variances
   logic [15:0] ms_snp2, ms_tgl2, eloss_var2;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [36:0] dw22_low, dw22_high, dw33_low, dw33_high;
+  logic signed [36:0] dw22_low, dw22_high, dw33_low, dw33_high, kw44_low, kw44_high;
   logic signed [32:0] eq_low, eq_high;
+  logic signed [32:0] eu44_low, eu44_high;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign ms_snp2 = transport.material[bin2].ms_snp;
@@ -321,14 +379,36 @@ module tm_propagator
     .high(eq_high)
   );
 
+  tm_booth_product #(.WIDTH(28)) u_kw44 (
+    .negative(curvature_negative),
+    .one(curvature_one),
+    .two(curvature_two),
+    .value(w44_2),
+    .low(kw44_low),
+    .high(kw44_high)
+  );
+
+  tm_booth_product #(.WIDTH(24)) u_eu44 (
+    .negative(eloss_negative2),
+    .one(eloss_one2),
+    .two(eloss_two2),
+    .value(u44_2),
+    .low(eu44_low),
+    .high(eu44_high)
+  );
+
   logic valid3;
   logic gclk3;
-  logic signed [28:0] dw22_low3, dw33_low3;
-  logic signed [35:0] dw22_high3, dw33_high3;
+  logic signed [28:0] dw22_low3, dw33_low3, kw44_low3;
+  logic signed [35:0] dw22_high3, dw33_high3, kw44_high3;
   logic signed [24:0] eq_low3;
   logic signed [32:0] eq_high3;
+  logic signed [24:0] eu44_low3;
+  logic signed [32:0] eu44_high3;
   logic signed [28:0] vx_partial3, vz_partial3;
-  logic signed [24:0] var_snp3, var_tgl3, var_qpt3;
+  logic signed [29:0] vs_partial3;
+  logic signed [27:0] vq_partial3;
+  logic signed [24:0] var_tgl3;
   logic signed [23:0] q3;
   logic [13:0] phi3, z3, snp3, tgl3;
   logic [2:0] bin3;
@@ -348,9 +428,13 @@ module tm_propagator
     dw33_high3 <= dw33_high[35:0];
     eq_low3 <= eq_low[32:8];
     eq_high3 <= eq_high;
-    var_snp3 <= 25'(c22_2) + 25'($signed({1'b0, ms_snp2}));
+    kw44_low3 <= kw44_low[36:8];
+    kw44_high3 <= kw44_high[35:0];
+    eu44_low3 <= eu44_low[32:8];
+    eu44_high3 <= eu44_high;
+    vs_partial3 <= 30'(vs_partial2) + 30'($signed({1'b0, ms_snp2}));
     var_tgl3 <= 25'(c33_2) + 25'($signed({1'b0, ms_tgl2}));
-    var_qpt3 <= 25'(c44_2) + 25'($signed({1'b0, eloss_var2}));
+    vq_partial3 <= 28'(vq_partial2) + 28'($signed({1'b0, eloss_var2}));
     vx_partial3 <= vx_partial2;
     vz_partial3 <= vz_partial2;
     q3 <= q2;
@@ -362,35 +446,28 @@ module tm_propagator
     index3 <= index2;
   end
 
-  // Stage 4: full variances, propagated curvature, first codes
+  // Stage 4: full variances, propagated curvature, first code
   logic signed [35:0] vx_total, vz_total;
+  logic signed [36:0] vs_total, vq_total;
   logic signed [33:0] qpt_sum;
-  logic [7:0] code_snp, code_tgl, code_qpt;
+  logic [7:0] code_tgl;
 
   assign vx_total = (36'(vx_partial3) <<< 4) + dw22_high3 + 36'(dw22_low3);
   assign vz_total = (36'(vz_partial3) <<< 4) + dw33_high3 + 36'(dw33_low3);
+  assign vs_total = (37'(vs_partial3) <<< 4) + 37'(kw44_high3) + 37'(kw44_low3);
+  assign vq_total = (37'(vq_partial3) <<< 8) + 37'(eu44_high3) + 37'(eu44_low3);
   assign qpt_sum = (34'(q3) <<< 8) + 34'(eq_high3) + 34'(eq_low3);
-
-  tm_enc8 #(.WIDTH(25)) u_enc_snp (
-    .value(var_snp3),
-    .code(code_snp)
-  );
 
   tm_enc8 #(.WIDTH(25)) u_enc_tgl (
     .value(var_tgl3),
     .code(code_tgl)
   );
 
-  tm_enc8 #(.WIDTH(25)) u_enc_qpt (
-    .value(var_qpt3),
-    .code(code_qpt)
-  );
-
   logic valid4;
   logic gclk4;
-  logic signed [31:0] var_phi4, var_z4;
+  logic signed [31:0] var_phi4, var_z4, var_snp4, var_qpt4;
   logic [13:0] phi4, z4, snp4, tgl4, qpt4;
-  logic [7:0] code_snp4, code_tgl4, code_qpt4;
+  logic [7:0] code_tgl4;
   logic [2:0] bin4;
   logic [INDEX_BITS-1:0] index4;
 
@@ -404,10 +481,10 @@ module tm_propagator
   always_ff @(posedge gclk4) begin
     var_phi4 <= 32'(vx_total >>> 4);
     var_z4 <= 32'(vz_total >>> 4);
+    var_snp4 <= 32'(vs_total >>> 4);
+    var_qpt4 <= 32'(vq_total >>> 8);
     qpt4 <= sat14(20'(qpt_sum >>> 18));
-    code_snp4 <= code_snp;
     code_tgl4 <= code_tgl;
-    code_qpt4 <= code_qpt;
     phi4 <= phi3;
     z4 <= z3;
     snp4 <= snp3;
@@ -417,7 +494,7 @@ module tm_propagator
   end
 
   // Stage 5: last codes, the record and its azimuth slice
-  logic [7:0] code_phi, code_z;
+  logic [7:0] code_phi, code_z, code_snp, code_qpt;
   logic [4:0] slice4;
   logic gclk5;
   logic [2:0] bin5;
@@ -443,6 +520,16 @@ module tm_propagator
     .code(code_z)
   );
 
+  tm_enc8 #(.WIDTH(32)) u_enc_snp (
+    .value(var_snp4),
+    .code(code_snp)
+  );
+
+  tm_enc8 #(.WIDTH(32)) u_enc_qpt (
+    .value(var_qpt4),
+    .code(code_qpt)
+  );
+
   tm_clock_gate u_cg_stage5 (
     .clk(clk),
     .enable(valid4),
@@ -453,7 +540,7 @@ module tm_propagator
   always_ff @(posedge gclk5) begin
     bin5 <= bin4;
     index5 <= index4;
-    fields5 <= {code_qpt4, code_tgl4, code_snp4, code_z, code_phi, qpt4, tgl4, snp4, z4, phi4};
+    fields5 <= {code_qpt, code_tgl4, code_snp, code_z, code_phi, qpt4, tgl4, snp4, z4, phi4};
     out_slice <= slice4;
   end
 

@@ -1773,7 +1773,7 @@ module mancos_tm_tb;
     reset_trailers = 0;
     case (test_name)
       "workload", "limits", "overflow", "contention_free", "commit", "align", "ring", "full", "shared",
-      "boundary", "pass_reset":
+      "boundary", "pass_reset", "first_order":
         case_name = test_name;
       "pass_reset_counters":
         case_name = "pass_reset";
@@ -1815,7 +1815,7 @@ module mancos_tm_tb;
   task automatic run_test();
     case (test_name)
       "basic", "overflow", "contention_free", "commit", "full", "shared", "boundary",
-      "pass_reset_counters": test_basic();
+      "pass_reset_counters", "first_order": test_basic();
       "limits":          test_limits();
       "workload":        test_workload();
       "align":           test_align();
