@@ -155,6 +155,14 @@ A segment is the beats from one beat with first set up to and including the next
 beat with TLAST, on each stream. It holds up to 1,024 ITS and 8,192 TPC tracks.
 Tracks beyond those counts are dropped and counted.
 
+Each azimuth slice stores at most 256 TPC tracks, and a TPC track whose slice is
+full is dropped and counted in TPC_SLICE_DROPS. A segment therefore keeps all of
+its TPC tracks only while no slice receives more than 256, which is a miss
+against the capacity of 8,192 TPC tracks a segment. A full segment spread
+uniformly over the quadrant loses 201 TPC tracks (2.5%) on average, the
+expectation for 8,192 tracks spread at random over 32 slices, and more when the
+tracks cluster in azimuth.
+
 Each stream is aligned before a segment opens. A stream discards beats until it
 holds a beat with first set. When both streams hold such a beat, their segment
 numbers are compared. If they are equal, the segment opens with both beats. If
