@@ -168,7 +168,9 @@ holds a beat with first set. When both streams hold such a beat, their segment
 numbers are compared. If they are equal, the segment opens with both beats. If
 not, the stream whose number is older (the difference, taken modulo 256, lies in
 128 to 255) discards up to and including its next beat with TLAST, and the
-comparison is made again. Each discarded segment increments SEGMENTS_DISCARDED.
+comparison is made again. At a difference of exactly 128 both streams fit that
+rule, and the ITS stream discards. Each discarded segment increments
+SEGMENTS_DISCARDED.
 In normal operation both finders start at the same segment number and nothing is
 discarded. After rst_n the alignment starts afresh, so a segment that a reset cut
 short on one stream is never paired with the other stream's next segment.
@@ -222,7 +224,8 @@ Bits 63:62 give the beat type: 00 for a match, 01 for a trailer.
 Each segment sends its matches best first, in ascending order of the key
 {chi-square, ITS index, TPC index}, then one trailer beat with TLAST. A match
 beat never has TLAST. A segment with no match sends the trailer alone. The reset
-trailer has the reset bit set and every other field zero except the type.
+trailer has the reset bit set and every other field zero except the type. The
+reset trailer is a one-beat packet with TLAST.
 
 After every release of rst_n the match stream first sends one reset trailer, so
 that the receiver can discard a packet that the reset cut short.
@@ -251,7 +254,7 @@ request.
        11 core in reset
    * - 0
      - 3:0
-     - hop count in a request: the node takes a request whose count is 0
+     - hop count in a request, 0 in a response
    * - 1, 2
      - 
      - register address, low byte first
@@ -264,15 +267,18 @@ carries it out in the core domain and then sends a response frame with the same
 address, the status, and the read data (a read) or the written data (a write).
 The controller must have at most one request outstanding on the ring and must
 wait for its response. A write to a read-only register and an access to an
-address outside the map complete with status 10 and change nothing. A response
-frame or a request with a hop count above 0 is forwarded (the count decremented
-by one in a request). A byte with ring_in_valid low ends an incomplete frame,
-which is dropped.
+address outside the map complete with status 10 and change nothing. A read
+answered with status 10 or 11 carries no register data. A response frame or a
+request with a hop count above 0 is forwarded (the count decremented by one in a
+request). A byte with ring_in_valid low ends an incomplete frame. One addressed
+to this node is dropped. One for another node is forwarded as far as it came,
+and the next node drops it.
 
 Register map
 ------------
 
 Addresses are word addresses. Staging registers read back their staged value.
+Bits outside a register's fields read as 0.
 Configuration written to them takes effect only through a commit.
 
 .. list-table::
@@ -292,13 +298,13 @@ Configuration written to them takes effect only through a commit.
      - CONTROL
      - WO
      - 
-     - bit 0: write 1 to request a commit
+     - bit 0: write 1 to request a commit. Reads as 0 with status 00.
    * - 0x0002
      - STATUS
      - RO
      - 0
-     - bit 0 commit pending; bits 15:8 number of the last closed segment;
-       bits 19:16 LANES
+     - bit 0 commit pending; bits 15:8 segment number (from its beats) of the
+       last closed segment; bits 19:16 LANES
    * - 0x0010
      - CHI2_CUT
      - staging
@@ -365,7 +371,7 @@ Configuration written to them takes effect only through a commit.
      - ITS_TRACKS
      - RO
      - 0
-     - ITS tracks taken in the last segment
+     - ITS tracks stored in the last segment (index below 1,024)
    * - 0x0041
      - TPC_TRACKS
      - RO
@@ -422,7 +428,7 @@ Configuration written to them takes effect only through a commit.
      - SEGMENTS_DONE
      - RO
      - 0
-     - segments completed since rst_n (live)
+     - segments whose trailer has been sent since rst_n (live)
    * - 0x004C
      - SEGMENTS_DISCARDED
      - RO
@@ -491,7 +497,10 @@ Resets
      - Clears the ring node and its side of the crossing. A frame being
        received or sent is lost. The core runs on and keeps its configuration;
        a request that the core was serving completes there with no effect on
-       the ring.
+       the ring. The node may drop a frame whose first byte arrives at one of
+       the first three ring_clk edges after ring_rst_n rises, and takes every
+       later frame. A request outstanding when ring_rst_n falls gets no
+       response, so the controller, reset with the ring, must not wait for it.
 
 Both resets are taken synchronously in their own domain through a two-stage
 synchronizer, so each clock must run during its reset. A reset shorter than its

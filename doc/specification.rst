@@ -222,7 +222,9 @@ took several (see Scoring passes). Both streams are aligned as :doc:`interface` 
 are taken at up to one beat per cycle each. A pending commit is applied in the
 first cycle of an open ingest in which no beat of the segment has passed into a
 propagator; no beat passes in that cycle. A stream that has delivered TLAST holds
-TREADY low until the next ingest opens.
+TREADY low until the next ingest opens. Since TREADY is a flop, at most one beat
+of the next segment moves at the edge after the TLAST beat, and it waits in the
+input buffer.
 
 ITS track i goes to ITS macro i / 256 at address i mod 256.
 
@@ -277,6 +279,15 @@ binning unit's open-page registers (8 for a page that is no bin's open page).
 
 A lane holds two tracks, the current one and the next, each with its page list.
 The dispatcher hands a track to the lowest-numbered lane with a free slot.
+
+The dispatcher forms one track's page list at a time, in C = S x B + 11 cycles
+for a window of S slices and B bins after clipping. C is 12 under WINDOW = 0x00,
+20 under 0x11 and 32 under 0x31, and 19 and 27 on average over tracks spread
+evenly in azimuth. A lane takes R + 2 cycles for a track of R records, so every
+lane stays busy only while tracks read at least LANES x C - 2 records (about 36
+under the default window). With fewer, a lane idles and you get about
+R / (LANES x C) candidates per lane-cycle, 0.45 at 17 records a track against
+0.991 for full one-pass segments.
 
 Every cycle the lane requests each bank in which its current track has a pending
 record. Banks are allocated by two iterations of request, grant and accept. Each
@@ -460,8 +471,11 @@ Clocks, resets and modes
      - 10 ns
      - 300 ps
 
-Hold uncertainty is 8 ps. The two clocks are asynchronous. Setup closes at SS
-(0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+Hold uncertainty is 8 ps. The two clocks are asynchronous. Either clock may run
+at any frequency up to its rated one, at any ratio to the other. ring_clk may
+stop while no frame is on the ring and no request is outstanding, and each clock
+must run during its reset. Setup closes at SS (0.63 V, 100 C) and hold at SS and
+FF, with 5% OCV.
 
 Each reset passes as data through a two-stage ``tm_sync`` chain with no
 asynchronous clear, inside ``tm_reset_sync``. The port handshake flops (both
