@@ -755,6 +755,46 @@ proc chain_ends {flops mean} {
   }
   return $flops
 }
+# Cut a walk into chains of about equal length, each with two flops for its ends
+# A stretch of the walk whose clocks all arrive late, such as the north band,
+# can hold no flop near the mean. Such a chain then takes over the walk next to
+# it up to its second flop near the mean, and its neighbour gives that up.
+proc chain_cuts {order share mean} {
+  set count [llength $order]
+  set near_before [list 0]
+  set total 0
+  foreach flop $order {
+    if {abs([lindex $flop 3] - $mean) <= $::end_bound} {
+      incr total
+    }
+    lappend near_before $total
+  }
+  set cuts {}
+  for {set part 0} {$part <= $share} {incr part} {
+    lappend cuts [expr {$part * $count / $share}]
+  }
+  for {set part 0} {$part < $share} {incr part} {
+    set first [lindex $cuts $part]
+    set last [lindex $cuts [expr {$part + 1}]]
+    while {[lindex $near_before $last] - [lindex $near_before $first] < 2} {
+      if {$part < $share - 1 && $last < [lindex $cuts [expr {$part + 2}]] - 1} {
+        incr last
+        lset cuts [expr {$part + 1}] $last
+      } elseif {$part > 0 && $first > [lindex $cuts [expr {$part - 1}]] + 1} {
+        incr first -1
+        lset cuts $part $first
+      } else {
+        error "cts: chain $part finds no two flops within $::end_bound ps of the mean arrival"
+      }
+    }
+  }
+  set ranges {}
+  for {set part 0} {$part < $share} {incr part} {
+    lappend ranges [lindex $cuts $part] [expr {[lindex $cuts [expr {$part + 1}]] - 1}]
+  }
+  return $ranges
+}
+
 set chains {}
 foreach port $by_size {
   lassign [dict get $domains $port] count leaves
@@ -766,9 +806,7 @@ foreach port $by_size {
     set mean [expr {$mean + [lindex $flop 3] / $count}]
   }
   dict set means $port $mean
-  for {set part 0} {$part < $share} {incr part} {
-    set first [expr {$part * $count / $share}]
-    set last [expr {($part + 1) * $count / $share - 1}]
+  foreach {first last} [chain_cuts $order $share $mean] {
     lappend chains [list $port [chain_ends [lrange $order $first $last] $mean]]
   }
 }
