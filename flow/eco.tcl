@@ -171,81 +171,102 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_hold -hold_margin 12.0 -hold_missed_only -setup_margin 6.0
 
-# Legalize the new and resized cells alone
-# Unchanged cells are locked, so that only the edit moves.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-      [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalize, route and extract the edit
+# Unchanged cells are locked, so that only the edit moves. Each net whose pins
+# changed or moved loses its wires and is routed again.
+proc route_edit {pins_before cells_before} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
 
-# Remove the wires of every net whose pins changed or moved
-set touched {}
-dict for {name state} [cell_states] {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getNet] != "NULL"} {
-        dict set touched [[$iterm getNet] getName] 1
+  # Remove the wires of every net whose pins changed or moved
+  set touched {}
+  dict for {name state} [cell_states] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      foreach iterm [[$::block findInst $name] getITerms] {
+        if {[$iterm getNet] != "NULL"} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
       }
     }
   }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-set rewired 0
-dict for {name flag} $touched {
-  set net [$block findNet $name]
-  if {$net != "NULL" && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
-  }
-}
-puts "eco: [dict size $touched] nets touched, $rewired wires removed"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-
-# Fill the rows and route
-set fillers {}
-foreach flavor {L SL R} {
-  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    if {[[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor] != "NULL"} {
-      lappend fillers ${size}_ASAP7_75t_$flavor
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
     }
   }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-detailed_route \
-  -output_drc $reports/7_eco_route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -verbose 1
-set antenna_nets [check_antennas -report_file $reports/7_eco_antennas.rpt]
-if {$antenna_nets > 0} {
-  error "eco: $antenna_nets nets break antenna rules"
-}
+  set rewired 0
+  dict for {name flag} $touched {
+    set net [$::block findNet $name]
+    if {$net != "NULL" && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  puts "eco: [dict size $touched] nets touched, $rewired wires removed"
+  global_route -end_incremental -congestion_report_file $::reports/7_eco_congestion.rpt
 
-# Write the layout before extraction, which drops the router's patches
-write_db $::env(BUILD_DIR)/7_eco.odb
-write_def $::env(BUILD_DIR)/7_eco.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(BUILD_DIR)/7_eco.v
+  # Fill the rows and route
+  set fillers {}
+  foreach flavor {L SL R} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      if {[[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor] != "NULL"} {
+        lappend fillers ${size}_ASAP7_75t_$flavor
+      }
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  detailed_route \
+    -output_drc $::reports/7_eco_route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -verbose 1
+  set antenna_nets [check_antennas -report_file $::reports/7_eco_antennas.rpt]
+  if {$antenna_nets > 0} {
+    error "eco: $antenna_nets nets break antenna rules"
+  }
+
+  # Write the layout before extraction, which drops the router's patches
+  write_db $::env(BUILD_DIR)/7_eco.odb
+  write_def $::env(BUILD_DIR)/7_eco.def
+  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(BUILD_DIR)/7_eco.v
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/7_eco.spef
+  read_spef_corners $::env(BUILD_DIR)/7_eco.spef
+}
+route_edit $pins_before $cells_before
+
+# Mend the port ends that fell under the margin in routing
+# The hold repair above works on estimated wires, and routing took up to 12 ps
+# of hold from a port end (tpc_tdata[97] from +8.4 to -3.6 ps at FF, r31). Ends
+# under 10 ps on the extracted wires are repaired once more, keeping 6 ps of
+# setup, and routed again.
+set mend_ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+  -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0]
+puts "eco: [llength $mend_ends] port ends under 10 ps of hold after routing"
+if {[llength $mend_ends]} {
+  remove_fillers
+  set pins_before [net_pins]
+  set cells_before [cell_states]
+  global_route -start_incremental
+  repair_hold -hold_margin 10.0 -hold_missed_only -setup_margin 6.0
+  route_edit $pins_before $cells_before
+}
 
 # Report
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/7_eco.spef
-read_spef_corners $::env(BUILD_DIR)/7_eco.spef
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
