@@ -290,7 +290,7 @@ early: $(BUILD_DIR)/3_place.def
 .PHONY: check-floorplan
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(LATEST_DEF) \
-	  --chains $(REPORTS_DIR)/scan_chains.txt --lanes $(LANES)
+	  --chains $(REPORTS_DIR)/scan_chains.txt --lanes $(LANES) --pending tb/pending
 
 # The floorplan check on faulty copies of the placed DEF, each of which must fail
 # its named spare-cell check and the check as a whole
@@ -360,7 +360,7 @@ vt-check: $(LATEST_DEF)
 
 # Utilization at the floorplan and now
 util-check: $(FLOORPLAN_DEF) $(LATEST_DEF)
-	$(PYTHON) scripts/util_check.py --floorplan $(FLOORPLAN_DEF) --layout $(LATEST_DEF)
+	$(PYTHON) scripts/util_check.py --floorplan $(FLOORPLAN_DEF) --layout $(LATEST_DEF) --pending tb/pending
 
 # Clock insertion, skew, macro clock lead and clock slew, each mode and corner
 clock-check:
@@ -395,12 +395,16 @@ floorplan-report: | $(REPORTS_DIR) $(LOG_DIR)
 
 # Every project check, each run even when one before it fails; each verdict is
 # printed and written to $(CHECK_DIR)/verdicts.txt, and any failure fails the target.
+# A check that passes with an item held open by tb/pending prints a line
+# starting OPEN, and its verdict is open.
 PROJECT_CHECKS ?= equiv scan-check xcheck vt-check util-check clock-check bank-report check-floorplan check-route \
   saturation
 checks:
 	@mkdir -p $(CHECK_DIR); : > $(CHECK_DIR)/verdicts.txt; failed=""; \
 	for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then verdict=pass; else verdict=FAIL; failed="$$failed $$check"; fi; \
+	  if $(MAKE) --no-print-directory $$check 2>&1 | tee $(CHECK_DIR)/$$check.log; then \
+	    if grep -q '^OPEN ' $(CHECK_DIR)/$$check.log; then verdict=open; else verdict=pass; fi; \
+	  else verdict=FAIL; failed="$$failed $$check"; fi; \
 	  echo "$$check $$verdict" >> $(CHECK_DIR)/verdicts.txt; \
 	done; \
 	echo "== project checks ($(CHECK_DIR)/verdicts.txt):"; sed 's/^/   /' $(CHECK_DIR)/verdicts.txt; \

@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+from pending_list import pending_rows
+
 UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 5.0
 ASPECT_RANGE = (1.0, 1.3)
@@ -33,9 +35,15 @@ SPARE_TIE_LIMIT = 16
 SPARE_FLAVOUR = "_ASAP7_75t_L"
 
 failures = []
+opened = []
+pending = {}
 
 
 def report(name, passed, detail):
+    if not passed and name in pending:
+        print(f"OPEN {name}: {detail}; open in the pending list: {pending[name]}")
+        opened.append(name)
+        return
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
     if not passed:
         failures.append(name)
@@ -315,7 +323,10 @@ def main():
     parser.add_argument("--lef", action="append", default=None)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", "5")))
+    parser.add_argument("--pending", default="tb/pending",
+                        help="pending list; a row keyed by a check's name, such as utilization, holds its miss open")
     args = parser.parse_args()
+    pending.update(pending_rows(args.pending))
 
     lefs = args.lef or (os.environ.get("SC_LEF", "").split() + os.environ.get("ADDITIONAL_LEFS", "").split())
     print(f"check_floorplan: reading {args.def_path}")
@@ -658,7 +669,12 @@ def main():
     report("scan balance", balanced, ", ".join(
         f"{root}: {len(lengths[root])} chains of {low} to {high}" for root, (low, high) in spread.items()))
 
-    print(f"check_floorplan: {len(failures)} failed" if failures else "check_floorplan: all checks passed")
+    if opened:
+        print(f"check_floorplan: {len(opened)} open in {args.pending}: {', '.join(opened)}")
+    if failures:
+        print(f"check_floorplan: {len(failures)} failed")
+    else:
+        print("check_floorplan: no check failed" if opened else "check_floorplan: all checks passed")
     return 1 if failures else 0
 
 

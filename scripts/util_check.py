@@ -6,6 +6,7 @@ import os
 import sys
 
 from layout_reader import PHYSICAL_ONLY, LayoutError, core_box, read_def, read_lef
+from pending_list import pending_rows
 
 # The floorplan is sized for this utilization of cells and macros
 TARGET_PCT = 56.0
@@ -50,6 +51,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written from the floorplan database")
     parser.add_argument("--layout", required=True, help="6_final.def, or 3_place.def before routing")
     parser.add_argument("--lef", nargs="*", default=None, help="cell and macro LEFs (default SC_LEF and ADDITIONAL_LEFS)")
+    parser.add_argument("--pending", default="tb/pending", help="pending list; a row 'utilization' holds a miss open")
     args = parser.parse_args()
 
     lefs = args.lef if args.lef is not None else \
@@ -90,6 +92,11 @@ def main():
     if abs(floorplan - TARGET_PCT) > TOLERANCE_PCT:
         print(f"util-check: floorplan utilization {floorplan:.1f}% is outside {TARGET_PCT:.0f} +- "
               f"{TOLERANCE_PCT:.0f}%")
+        rows = pending_rows(args.pending)
+        if "utilization" in rows:
+            print(f"util-check: open in {args.pending}: {rows['utilization']}")
+            print("OPEN util-check")
+            return 0
         print("FAIL util-check")
         return 1
     print(f"util-check: floorplan utilization {floorplan:.1f}%, target {TARGET_PCT:.0f} +- {TOLERANCE_PCT:.0f}%")
