@@ -56,8 +56,8 @@ module tm_binning
 
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
-  // Records that can be on their way to the queue: the pop, six propagator stages, the decide stage
-  localparam int IN_FLIGHT = 8;
+  // Records that can be on their way to the queue: the pop, seven propagator stages, the decide stage
+  localparam int IN_FLIGHT = 9;
 
   typedef struct packed {
     logic [7:0] written;
