@@ -200,12 +200,18 @@ module tm_propagator
   );
 
   // Select the bin's material entry once and carry it down the stages
-  // Read at several stages, the material table drew half of the TPC
-  // propagator toward the configuration in the centre band, and its products
-  // and sums then crossed the north bank row.
+  // The table is read from a copy held here, so that the wires from the
+  // configuration end on registers and the selection stays beside the
+  // propagator. The copy follows a commit one cycle later, before the first
+  // beat of the segment reaches stage 1.
   logic [2:0] bin_count;
+  material_t [7:0] material_table;
   material_t material;
   logic [7:0] eloss_negative_next, eloss_one_next, eloss_two_next;
+
+  always_ff @(posedge clk) begin
+    material_table <= transport.material;
+  end
 
   always_comb begin
     bin_count = '0;
@@ -214,7 +220,7 @@ module tm_propagator
     end
   end
 
-  assign material = transport.material[bin_count];
+  assign material = material_table[bin_count];
 
   tm_booth_recode u_recode_eloss (
     .value(material.eloss),
