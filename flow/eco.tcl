@@ -249,19 +249,53 @@ proc route_edit {pins_before cells_before} {
 }
 route_edit $pins_before $cells_before
 
-# Mend the port ends that fell under the margin in routing
-# The hold repair above works on estimated wires, and routing took up to 12 ps
-# of hold from a port end (tpc_tdata[97] from +8.4 to -3.6 ps at FF, r31). Ends
-# under 10 ps on the extracted wires are repaired once more, keeping 6 ps of
-# setup, and routed again.
+# Mend what routing broke
+# The repairs above work on estimated wires. Routing took up to 12 ps of hold
+# from a port end (tpc_tdata[97] from +8.4 to -3.6 ps at FF, r31) and left a
+# port path 1.4 ps short of setup. On the extracted wires, setup under 4 ps is
+# repaired again and port ends under 10 ps of hold once more, keeping 6 ps of
+# setup, and the edit is routed again.
+# Trade spare hold on setup-tight port paths for setup
+# A port end under the setup floor at SS has its chain's delay cells taken one
+# size down (HB4 to HB3 and so on), one cell at a time, wherever every end
+# behind the port keeps the hold floor at FF. A delay cell costs about 2.5 times
+# its FF delay at SS, so the setup gained is worth the hold given up.
+proc trim_port_chains {setup_floor hold_floor} {
+  set steps 0
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+      -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_floor] {
+    set port [get_full_name [get_property $path startpoint]]
+    foreach inst [port_hold_cells $port] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^HB([2-4])xp67_(ASAP7_75t_[A-Z]+)$} $master -> size flavor]} {
+        continue
+      }
+      set name [$inst getName]
+      replace_cell $name HB[expr {$size - 1}]xp67_$flavor
+      set hold [get_property [lindex [find_timing_paths -from [get_ports $port] -path_delay min] 0] slack]
+      if {$hold < $hold_floor} {
+        replace_cell $name $master
+      } else {
+        incr steps
+      }
+    }
+  }
+  return $steps
+}
+
 set mend_ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
   -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0]
-puts "eco: [llength $mend_ends] port ends under 10 ps of hold after routing"
-if {[llength $mend_ends]} {
+set mend_setup [sta::worst_slack -max]
+puts [format "eco: after routing, setup %.2f ps, %d port ends under 10 ps of hold" $mend_setup [llength $mend_ends]]
+if {[llength $mend_ends] || $mend_setup < 4.0} {
   remove_fillers
   set pins_before [net_pins]
   set cells_before [cell_states]
   global_route -start_incremental
+  if {$mend_setup < 4.0} {
+    repair_timing -setup -setup_margin 4.0
+    puts "eco: [trim_port_chains 6.0 10.0] port hold cells taken one size down for setup"
+  }
   repair_hold -hold_margin 10.0 -hold_missed_only -setup_margin 6.0
   route_edit $pins_before $cells_before
 }
