@@ -1280,8 +1280,14 @@ def first_order_materials(rng):
     low, high = rng.sample(range(tm.BINS), 2)
     elosses[low] = -32768
     elosses[high] = 32767
-    return tuple(tm.Material(rng.randrange(0, 1500), rng.randrange(0, 1500), eloss, rng.randrange(0, 1500))
-                 for eloss in elosses)
+    table = [tm.Material(rng.randrange(0, 1500), rng.randrange(0, 1500), eloss, rng.randrange(0, 1500))
+             for eloss in elosses]
+
+    # set the top bit of the spreads in two bins
+    for bin_index in rng.sample(range(tm.BINS), 2):
+        table[bin_index] = table[bin_index]._replace(ms_snp=rng.randrange(32768, 65536),
+                                                     eloss_var=rng.randrange(32768, 65536))
+    return tuple(table)
 
 
 def first_order_config(rng, its_curvature, tpc_curvature):
@@ -1396,6 +1402,178 @@ def first_order_tracks(case, reach, its_extra=6, tpc_extra=60):
     return its, tpc
 
 
+# shifts of the first-order variances
+ROUNDED_SHIFTS = ("K c42", "K K c44 inner", "K K c44 outer", "E c44", "E E c44 inner", "E E c44 outer")
+
+
+def toward_zero(value, bits):
+    return value >> bits if value >= 0 else -(-value >> bits)
+
+
+def first_order_variances(c22, c42, c44, curvature, material, truncated=None):
+    """v_s and v_q, with the shift named by truncated taken toward zero."""
+
+    def shift(name, value, bits):
+        return toward_zero(value, bits) if name == truncated else value >> bits
+
+    k = curvature
+    e = material.eloss
+    kk = shift("K K c44 outer", k * shift("K K c44 inner", k * c44, 12), 12)
+    ee = shift("E E c44 outer", e * shift("E E c44 inner", e * c44, 16), 16)
+    v_s = c22 + shift("K c42", k * c42, 11) + kk + material.ms_snp
+    v_q = c44 + shift("E c44", e * c44, 15) + ee + material.eloss_var
+    return v_s, v_q
+
+
+def misread_variances(c22, c42, c44, curvature, material):
+    readings = {name: first_order_variances(c22, c42, c44, curvature, material, name)
+                for name in ROUNDED_SHIFTS}
+    signed_snp = material._replace(ms_snp=tm.signed(material.ms_snp, 16))
+    signed_qpt = material._replace(eloss_var=tm.signed(material.eloss_var, 16))
+    readings["signed ms_s"] = first_order_variances(c22, c42, c44, curvature, signed_snp)
+    readings["signed ev"] = first_order_variances(c22, c42, c44, curvature, signed_qpt)
+    return readings
+
+
+def misread_records(record, fields, transport):
+    """The record under each wrong reading of its snp and q/pT variances."""
+    material = transport.material[record.bin]
+    readings = misread_variances(fields[10], fields[17], fields[19], transport.curvature, material)
+    records = {}
+    for name, (v_s, v_q) in readings.items():
+        variances = list(record.variances)
+        variances[2] = tm.enc8(v_s)
+        variances[4] = tm.enc8(v_q)
+        records[name] = record._replace(variances=tuple(variances))
+    return records
+
+
+def rounding_materials(rng, high_bins):
+    """Small spreads, but for high bins with a positive energy loss and spreads of 32,768 and up."""
+    table = []
+    for bin_index in range(tm.BINS):
+        if bin_index in high_bins:
+            table.append(tm.Material(rng.randrange(32768, 65536), rng.randrange(0, 200),
+                                     rng.randrange(16384, 32768), rng.randrange(32768, 65536)))
+        else:
+            table.append(tm.Material(rng.randrange(0, 200), rng.randrange(0, 200),
+                                     rng.randrange(-32768, 32768), rng.randrange(0, 200)))
+    return tuple(table)
+
+
+def boundary_covariance(rng, curvature, material):
+    """c22, c42 and c44 that leave v_s and v_q one below a code boundary.
+
+    With K and E positive and c42 and c44 negative, every shift in both
+    variances floors a negative value, so taking any of them toward zero
+    lifts the variance over the boundary. The positive variances come from
+    the high bin's spreads, which a signed reading turns negative.
+    """
+    for _ in range(1000):
+        # place v_q from c44
+        q_boundary = tm.dec8(rng.randrange(0x80, tm.enc8(material.eloss_var)))
+        c44 = qpt_covariance(material.eloss, q_boundary - 1 - material.eloss_var)
+
+        # place v_s from c22
+        s_boundary = tm.dec8(rng.randrange(0x80, 0xC0))
+        c42 = -rng.randrange(1 << 8, 1 << 16)
+        v_s, v_q = first_order_variances(0, c42, c44, curvature, material)
+        c22 = s_boundary - 1 - v_s
+        if v_q != q_boundary - 1 or abs(c22) >= LIMIT:
+            continue
+
+        # keep it only if every wrong reading changes a code
+        codes = (tm.enc8(s_boundary - 1), tm.enc8(q_boundary - 1))
+        readings = misread_variances(c22, c42, c44, curvature, material).values()
+        if all((tm.enc8(s), tm.enc8(q)) != codes for s, q in readings):
+            return c22, c42, c44
+    raise RuntimeError(f"no covariance puts both variances at a code boundary for {material}")
+
+
+def rounding_pair(tracks, reach, detector, bin_index, slice_index):
+    """A track at a code boundary and a partner with small variances, in one slice."""
+    rng = tracks.rng
+    config = tracks.config
+    transport = config.its if detector == "its" else config.tpc
+    other = "tpc" if detector == "its" else "its"
+    other_transport = config.tpc if detector == "its" else config.its
+    material = transport.material[bin_index]
+
+    # Keep the partner's snp and q/pT variances mid-code, where no wrong
+    # reading moves them into another code.
+    small = (rng.randrange(256, 512), rng.randrange(256, 512), 784, rng.randrange(256, 512), 784)
+
+    for _ in range(200):
+        c22, c42, c44 = boundary_covariance(rng, transport.curvature, material)
+        covariance = [400, 0, 400, 0, 0, c22, 0, 0, 0, 400, 0, 0, c42, 0, c44]
+
+        # place the boundary track in the middle of its slice
+        state = binned_state(tracks, reach, detector, bin_index)
+        state[0] = (slice_index * 256 - 4096 + 128) << 10
+        boundary_fields = [clamp24(v) for v in tracks.unpropagate(state, detector, bin_index)] + covariance
+        boundary = tracks.record(boundary_fields, detector)
+
+        # Offset the partner's snp and q/pT by about 100 sixteenths of
+        # chi-square each, so that one code step of the boundary track moves it.
+        partner_state = list(state)
+        for field, code in ((2, boundary.variances[2]), (4, boundary.variances[4])):
+            residual = round(math.sqrt(100 * (tm.dec8(code) + small[field]) / 4096))
+            partner_state[field] += rng.choice((-1, 1)) * (residual << 10)
+        partner_fields = tracks.shaped(partner_state, other, small)
+        partner = tracks.record(partner_fields, other)
+        pair = (boundary, partner) if detector == "its" else (partner, boundary)
+        value = tm.chi2(*pair)
+
+        # check the pair and every wrong reading of the boundary track
+        if boundary.bin != bin_index or boundary.slice != slice_index or partner.slice != slice_index:
+            continue
+        if abs(partner.bin - boundary.bin) > config.window_bin or value >= config.chi2_cut:
+            continue
+        v_s, v_q = first_order_variances(c22, c42, c44, transport.curvature, material)
+        if (tm.enc8(v_s), tm.enc8(v_q)) != (boundary.variances[2], boundary.variances[4]):
+            raise RuntimeError(f"first-order variances of the {detector} track differ from the model")
+        wrong_boundary = misread_records(boundary, boundary_fields, transport)
+        wrong_partner = misread_records(partner, partner_fields, other_transport)
+        changed = []
+        for name, wrong in wrong_boundary.items():
+            wrong_pair = (wrong, wrong_partner[name])
+            changed.append(tm.chi2(*(wrong_pair if detector == "its" else wrong_pair[::-1])) != value)
+        if all(changed):
+            return boundary_fields, partner_fields, value
+    raise RuntimeError(f"no {detector} pair in bin {bin_index} tells every reading apart")
+
+
+def rounding_segment(case, number):
+    rng = case.rng
+
+    # configure positive K on both detectors and high spreads in bins apart
+    high_bins = {"its": (1, 2), "tpc": (5, 6)}
+    config, reach = first_order_config(rng, 32767, rng.randrange(16384, 32768))
+    config = config._replace(
+        window_bin=3,
+        its=config.its._replace(material=rounding_materials(rng, high_bins["its"])),
+        tpc=config.tpc._replace(material=rounding_materials(rng, high_bins["tpc"])))
+    case.reconfigure(config)
+    print(f"  ITS D {config.its.distance} K {config.its.curvature}, TPC D {config.tpc.distance}"
+          f" K {config.tpc.curvature}, edges {config.edges}")
+
+    # place two pairs in each high bin, each pair in a slice of its own
+    tracks = case.tracks()
+    its = []
+    tpc = []
+    chi2 = []
+    placed = [(detector, b) for detector in ("its", "tpc") for b in high_bins[detector] for _ in range(2)]
+    for n, (detector, bin_index) in enumerate(placed):
+        boundary_fields, partner_fields, value = rounding_pair(tracks, reach, detector, bin_index, 2 + 3 * n)
+        its.append(boundary_fields if detector == "its" else partner_fields)
+        tpc.append(partner_fields if detector == "its" else boundary_fields)
+        chi2.append(value)
+    rng.shuffle(its)
+    rng.shuffle(tpc)
+    case.segment(number, its, tpc)
+    return sorted(chi2)
+
+
 def case_first_order():
     case = Case("first_order", 1405)
     rng = case.rng
@@ -1418,6 +1596,10 @@ def case_first_order():
               f" K {tpc_curvature}, edges {config.edges}")
         its, tpc = first_order_tracks(case, reach)
         case.segment(0xD1 + n, its, tpc)
+
+    # add pairs that pin the rounding and signedness of the variances
+    rounding_number = 0xD1 + len(curvatures)
+    rounding_chi2 = rounding_segment(case, rounding_number)
     results = case.finish()
     old = untransported_results(case)
 
@@ -1433,8 +1615,8 @@ def case_first_order():
     if beats[1] != [tm.trailer_word(0xD0, 0, 0, 0, 1)] or chi2[1] != 825:
         raise RuntimeError("first_order directed segment also matches without the transport terms")
 
-    # check that untransported variances change every other segment's matches
-    for r, wrong in zip(results[1:], old[1:]):
+    # check that untransported variances change the matches of every random segment
+    for r, wrong in zip(results[1:-1], old[1:-1]):
         expected = {b.data for b in r.beats[:-1]}
         other = {b.data for b in wrong.beats[:-1]}
         print(f"  segment 0x{r.number:02x} with untransported variances: {len(expected - other)} of"
@@ -1450,6 +1632,14 @@ def case_first_order():
             if not extreme <= matched[detector]:
                 raise RuntimeError(f"first_order segment 0x{r.number:02x} has no {detector} match"
                                    f" in bins {sorted(extreme - matched[detector])}")
+
+    # check that every directed pair matches at its own chi-square
+    last = results[-1]
+    found = sorted(m.chi2 for m in last.matches)
+    print(f"  segment 0x{last.number:02x}: {len(found)} pairs at chi-square {found}, each moved by"
+          f" any shift taken toward zero and by signed ms_s or ev")
+    if last.number != rounding_number or found != rounding_chi2 or len(last.candidates) != len(found):
+        raise RuntimeError(f"first_order segment 0x{last.number:02x} does not match its directed pairs alone")
 
 
 def main():
