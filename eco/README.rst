@@ -8,16 +8,17 @@ of release 1.4, so the release 1.4 patches, their make targets and the ECO
 sign-off configuration no longer stand at this commit. Release 1.4 builds from
 its own commit, 3900d58 (see the README).
 
-Two scripts of that ECO round are kept for a later ECO on release 2.0. No make
-target runs them at this commit, and neither has been run on a release 2.0
-database.
+Two scripts of that ECO round stay in the tree, outside the build and CI. They
+run at commit 3900d58, whose ``make eco1`` target applies the release 1.4
+patches and calls them. No make target runs them at this commit, and neither
+has been run on a release 2.0 or 2.1 database.
 
 .. list-table::
    :header-rows: 1
 
    * - Script
      - Does
-     - Use on release 2.0
+     - Use on a later release
    * - ``scripts/eco_cones.py``
      - Simulates the routed netlist and a new synthesis on random values at the
        shared registers, ports and macro outputs, takes as changed every register
