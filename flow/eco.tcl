@@ -252,9 +252,10 @@ route_edit $pins_before $cells_before
 # Mend what routing broke
 # The repairs above work on estimated wires. Routing took up to 12 ps of hold
 # from a port end (tpc_tdata[97] from +8.4 to -3.6 ps at FF, r31) and left a
-# port path 1.4 ps short of setup. On the extracted wires, setup under 4 ps is
-# repaired again and port ends under 10 ps of hold once more, keeping 6 ps of
-# setup, and the edit is routed again.
+# port path 1.4 ps short of setup, and it moved three macro clock leads over
+# 60 ps. On the extracted wires, leads outside 41 to 59 ps are corrected again,
+# setup under 4 ps is repaired again and port ends under 10 ps of hold once
+# more, keeping 6 ps of setup, and the edit is routed again.
 # Trade spare hold on setup-tight port paths for setup
 # A port end under the setup floor at SS has its chain's delay cells taken one
 # size down (HB4 to HB3 and so on), one cell at a time, wherever every end
@@ -286,11 +287,17 @@ proc trim_port_chains {setup_floor hold_floor} {
 set mend_ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
   -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0]
 set mend_setup [sta::worst_slack -max]
-puts [format "eco: after routing, setup %.2f ps, %d port ends under 10 ps of hold" $mend_setup [llength $mend_ends]]
-if {[llength $mend_ends] || $mend_setup < 4.0} {
+set mend_leads [report_macro_leads $reports/7_eco_macro_clocks_routed.rpt [macro_input_registers] 41.0 59.0]
+puts [format "eco: after routing, setup %.2f ps, %d port ends under 10 ps of hold, %d macros outside a lead of 41 to 59 ps" \
+  $mend_setup [llength $mend_ends] $mend_leads]
+if {[llength $mend_ends] || $mend_setup < 4.0 || $mend_leads} {
   remove_fillers
   set pins_before [net_pins]
   set cells_before [cell_states]
+  if {$mend_leads} {
+    lassign [correct_macro_leads [macro_input_registers] 42.0 56.0] gates branches
+    puts "eco: $gates macro clock gates and $branches register branches delayed for the macro clock leads"
+  }
   global_route -start_incremental
   if {$mend_setup < 4.0} {
     repair_timing -setup -setup_margin 4.0
