@@ -655,3 +655,54 @@ Not checked in the review: the sign-off's verdict (still running then),
 whether a mutant that reads the live count in place of the snapshot is
 killed, the timing effect of the port register rule in the ECO round, a trial
 metal-only edit with the router, the spares' leakage, and LANES other than 2.
+
+Release 2.1 review
+------------------
+
+The first-order snp and q/pT variances were reviewed as built at commit
+0a1f11b, before the binning fix and the propagator's copy of the material
+table, against the specification's Transport block, the RTL of the
+propagator, the model and the generated cases. Every register of the new terms was worked by hand at the
+extremes of its inputs (the tightest, the q/pT sum at stage 3, needs 33 of its
+34 bits), and 336,000 tracks of random, extreme and corner values matched the
+model on both propagators in a unit bench of the propagator. The seven-stage
+pipeline was traced through segment close, commit, reset and the stage clock
+gates, and a commit presented with a segment's first beat took effect for
+that beat. Seventeen faulty copies of the propagator each failed at least one
+bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The binning unit counted six propagator stages in the records in flight
+       to its directory queue, so TPC TREADY was held one entry later than the
+       Ingest rule, and a queue that never drained would fill to 16 of 16.
+     - minor
+     - IN_FLIGHT counts seven stages.
+     - a cycle model of the queue (15 of 16 without drain, 10 with it);
+       every bench run (r31)
+   * - F2
+     - The specification still gave release 2.0's cell count and cell area.
+     - minor
+     - The figures are those of r32.
+     - —
+   * - F3
+     - No case saw a truncated inner shift of the E^2 term, and only limits
+       saw the K^2 term's truncations or a signed reading of ev or ms_s, since
+       the bench sees the terms only through matches.
+     - minor
+     - The case first_order holds bins with ms_s and ev of 32,768 and up and a
+       segment of pairs one below a code boundary, with E c44 negative.
+     - test=align,first_order: each of these faults in the model changes its
+       expected output (r31)
+
+Not checked in the review: synthesis, timing, equivalence, the netlist in
+simulation, the flow changes of this release, and the bench in the sign-off's
+simulator (the faulty copies ran in the four-state simulator only).

@@ -4,7 +4,7 @@ mancos_tm specification
 mancos_tm matches tracks of the inner tracking system (ITS) with tracks of the
 time projection chamber (TPC) for one azimuthal quadrant of the online
 reconstruction processor. It is one flat ASAP7 block clocked at 1.41 GHz
-(709 ps), with 101,060 synthesized standard cells and 38 + LANES = 40 SRAM
+(709 ps), with 117,615 synthesized standard cells and 38 + LANES = 40 SRAM
 macros at LANES = 2 (see the sizing paragraph under Units). The processor
 carries four instances.
 
@@ -63,16 +63,15 @@ Units
      - Every macro, clock gate and synchronizer
 
 LANES is the sizing parameter, with a range of 2 to 6, and is set to 2, the
-lowest of the range. The first plan gave an estimate of about 88,000 cells;
-the planned size is now the measured count. At LANES = 2 synthesis gives
-101,060 standard cells (the sign-off's synthesized cell count, run r12) and
-38 + LANES = 40 SRAM macros; ``make cell-count`` lists the macros as cells
-too and gives 101,100 for the same netlist. Each lane with its crossbar port
-and sorter comes to about 19,800 cells and the rest of the block to about
-61,400 (run r09). One lane gives 81,259 and three would give about 121,000,
-beyond what the sign-off fits on this machine in one level, about 110,000
-cells. A segment with more than 478 pairs under the cut is always scored in
-several passes (see Scoring passes).
+lowest of the range. The first plan gave an estimate of about 88,000 cells.
+At LANES = 2 synthesis gives 117,615 standard cells (the sign-off's
+synthesized cell count, run r32) and 38 + LANES = 40 SRAM macros. The
+first-order propagators take about 16,300 of them more than release 2.0's
+101,302. Each lane with its crossbar port and sorter comes to about 19,800
+cells (run r09), so a third lane would give about 137,000, beyond what the
+sign-off fits on this machine in one level. The whole sign-off of this netlist
+runs with four jobs (run r32). A segment with more than 478 pairs under the
+cut is always scored in several passes (see Scoring passes).
 
 Memories
 --------
@@ -505,10 +504,12 @@ Floorplan
 ---------
 
 The die is a rectangle sized for 56% utilization of macros and cells, with an
-aspect ratio between 1 and 1.3. The outline is fixed at RTL freeze from the
-measured cell area. At LANES = 2 the netlist has 16,087 um2 of cells and
-52,668 um2 of 40 macros, which gives a core of 387.018 x 317.520 um and a die of
-389.178 x 319.680 um (124,412 um2, aspect 1.217).
+aspect ratio between 1 and 1.3. The outline was fixed at the first RTL freeze
+from the measured cell area: 16,087 um2 of cells and 52,668 um2 of 40 macros
+gave a core of 387.018 x 317.520 um and a die of 389.178 x 319.680 um
+(124,412 um2, aspect 1.217). The outline stays fixed, so the first-order
+propagators raise the netlist's utilization to 57.9% (18,512 um2 of cells),
+a miss against the starting 56% that the pending list holds open.
 
 .. list-table::
    :header-rows: 1
