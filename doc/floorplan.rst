@@ -2,14 +2,16 @@ Floorplan
 =========
 
 The die is 389.178 x 319.680 um with a core of 387.018 x 317.520 um (aspect
-1.219), fixed at RTL freeze for 56% utilization of 16,087 um2 of cells and
-52,668 um2 of 40 macros at LANES = 2. After routing and the ECO round the cells
-take 59.7% of the core. ``flow/floorplan.tcl`` places every macro by query, and
-its log lists each macro's origin and orientation. The positions on this page
-come from ``make floorplan-report`` on the final database of run r30
-(commit 74d5a89); ``runs/r30_floorplan_report.txt`` holds an excerpt.
+1.219), fixed at the first RTL freeze for 56% utilization of 16,087 um2 of
+cells and 52,668 um2 of 40 macros at LANES = 2. With the first-order
+propagators the synthesized cells take 18,512 um2 (57.9% with the macros), and
+after routing and the ECO round the cells and macros take 61.9% of the core.
+``flow/floorplan.tcl`` places every macro by query, and its log lists each
+macro's origin and orientation. The positions on this page come from
+``make floorplan-report`` on the final database of run r32 (commit c324f33);
+``runs/r32_floorplan_report.txt`` holds an excerpt.
 
-.. image:: ../runs/r30_units.png
+.. image:: ../runs/r32_units.png
    :width: 560
    :alt: Cells of mancos_tm coloured by unit over the two bank rows
 
@@ -37,8 +39,8 @@ Bands
      - ITS stores 0 and 1 at the west end, then banks 0 to 15 (groups 0 and 1)
    * - North band
      - 287.0 to 318.6
-     - TPC inputs and much of the TPC propagator, bank request registers of
-       groups 0 and 1, TPC pins
+     - TPC inputs and the TPC propagator, bank request registers of groups 0
+       and 1, TPC pins
 
 Banks
 -----
@@ -74,42 +76,42 @@ centroid of each group's cells, and what holds each group there.
      - Band
      - What holds them there
    * - Edge 0: grant (6 cells), request (45 per lane) and bank pointers
-     - 272 to 297, 131 to 133
+     - 294 to 310, 133 to 159
      - centre
-     - The lanes' page walk and the allocator, which they feed and are fed by,
-       around (265 to 291, 122 to 145)
+     - The lanes' page walk and the allocator (296, 158), which they feed and
+       are fed by
    * - Edge 1: bank request at the pins, groups 0 and 1
-     - 171 and 285, 276
+     - 163 and 283, 271 to 277
      - north row's channels, near their top
      - The 80 address, chip-enable and write-enable pins of each group at the
        top of the north row (y 283)
    * - Edge 1: bank request at the pins, groups 2 and 3
-     - 149 and 294, 110 to 113
+     - 164 and 289, 109
      - centre, at its south edge
      - The same pins at the top of the south row (y 102), next to the centre
        band
    * - Edge 3: group response, groups 0 and 1
-     - 168 and 250, 166 to 177
+     - 164 and 251, 170 to 175
      - centre, in its north half
      - The 1,008 read pins of each group at the bottom of the north row
        (y 221)
    * - Edge 3: group response, groups 2 and 3
-     - 178 and 242, 17 to 18
+     - 166 and 240, 14 to 17
      - south band
      - The 1,008 read pins of each group at the bottom of the south row
        (y 40), which face the south band
    * - Edge 4: centre response
-     - lane 0 (180, 106), lane 1 (200, 106)
-     - the centre band's south edge
+     - lane 0 (193, 48), lane 1 (171, 45)
+     - the south row's channels
      - Pulled between the north groups' registers in the centre band's north
        half and the south groups' in the south band
    * - Edge 5: lane input
-     - lane 0 (177, 92), lane 1 (198, 95)
-     - centre and the south row's channels
+     - lane 0 (186, 75), lane 1 (159, 74)
+     - the south row's channels
      - Its edge-4 registers and the lane's first scoring stage
 
 The lanes fill the middle of the centre band (their cells' centroids lie at
-x 182 and 233), and each reaches into the pin channels of the south row towards the south groups'
+x 226 and 164), and each reaches into the pin channels of the south row towards the south groups'
 response registers. The dispatcher and the allocator sit east of the lanes, the
 sorters and arbiter at the east end next to the candidate stores and the match
 pins. M5 to M7 over the bank rows carry the crossbar wires.
@@ -128,8 +130,8 @@ Bank-to-lane paths
 
 ``make bank-report`` gives the setup slack at SS, the hold slack at FF and the
 routed length of every segment of every bank-to-lane path, and the latency from
-every bank to every lane input register. The figures below come from run r30
-with the flow's own extraction of the final database; ``runs/r30_bank_report.txt``
+every bank to every lane input register. The figures below come from run r32
+with the flow's own extraction of the final database; ``runs/r32_bank_report.txt``
 holds the latency table and the worst and best paths. Segments from edge 1 to
 edge 3 start or end at a macro, whose timing view is typical only, so their
 figures are estimates.
@@ -142,20 +144,20 @@ figures are estimates.
    * - Latency from every bank to every lane
      - 5 cycles (request, bank, and three read edges), within the bound of 7
    * - Worst bank
-     - bank 2 (group 0, bank 2) to both lanes, 93.5 ps on edge 0 to 1
+     - bank 1 (group 0, bank 1) to both lanes, 87.8 ps on edge 0 to 1
    * - Best bank
-     - bank 24 (group 3, bank 0) to lane 0, no segment under 201.8 ps but the
+     - bank 25 (group 3, bank 1) to lane 0, no segment under 211.1 ps but the
        shared edge 4 to 5
    * - Least hold slack
-     - 12.9 ps on edge 3 to 4 (group response to centre response of lane 0),
-       a segment that several banks share
+     - 11.8 ps on edge 4 to 5 (centre response to lane input of lane 0), a
+       segment that several banks share
 
 Edge 0 to 1 binds every bank. The grant registers sit in the allocator in the
-centre band at about (285, 131), and each group's edge-1 registers sit next to
+centre band at about (302, 139), and each group's edge-1 registers sit next to
 its macros' address pins: at the top of the north row for groups 0 and 1,
 which are reached across that row, and at the top of the south row for groups
-2 and 3. For bank 2 the path runs from grant register 2 at (291, 129) to its
-address register at (162, 293), 293 um away in x and y with 353 um of wire,
+2 and 3. For bank 1 the path runs from grant register 5 at (309, 140) to its
+address register at (152, 294), 310 um away in x and y with 412 um of wire,
 and the grant fans out to every bank of the group.
 
 Spare cells
@@ -239,7 +241,7 @@ and a cell of a band at most about 36 um from its nearest cluster.
 and fill and prints the worst one. It also checks that every spare is fixed and
 that each cluster lies within 3.5 x 1.08 um. Only the centre band's clusters
 hold a clock gate, so a register in the north or south band or in a bank
-channel can be up to 152 um from the nearest spare clock gate (the check
+channel can be up to 151 um from the nearest spare clock gate (the check
 prints the worst register, with no limit).
 
 Pins
