@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of a sign-off group. Setup figures are at the
 SS corner and hold figures the worst of SS and FF, with 5% OCV and the
 specification's uncertainty. A record follows for every run that decided
-something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r30
-(``mancos_tm``, release 2.0) and of the release 1.4 ECO database in r28
+something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r32
+(``mancos_tm``, release 2.1) and of the release 1.4 ECO database in r28
 (``mancos_tm_eco1``), each written by a sign-off run with ``--record``.
 
 .. list-table::
@@ -290,3 +290,21 @@ something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r30
      - 0
      - 0
      - 20,572
+   * - r31 (:doc:`r31_first_order`)
+     - b6ff879 to 42f5537
+     - release 2.1 in the working tree: first-order RTL, placement trials, flow fixes, review fixes, partial sign-off
+     - +3.30 (flow)
+     - 0
+     - +8.93 (flow)
+     - 0
+     - 0
+     - 23,330
+   * - r32 (:doc:`r32_release`)
+     - c324f33
+     - release 2.1 from a clean checkout: make signoff (PASS, eight project checks pass and two open on utilization, exit 0), views
+     - +3.30 (flow), +1.2 (sign-off)
+     - 0
+     - +8.93 (flow), +7.2 (sign-off)
+     - 0
+     - 0
+     - 23,330

@@ -1,19 +1,19 @@
 name,figure,value
 mancos_tm,bench_candidates_per_lane_cycle,0.991
-mancos_tm,cell_area_um2,20571.8
+mancos_tm,cell_area_um2,23330.3
 mancos_tm,core_area_um2,122886
 mancos_tm,die_area_um2,124412
 mancos_tm,die_aspect,1.2174
 mancos_tm,excepted_endpoints,5060
 mancos_tm,exceptions,8
-mancos_tm,hold_slack_ns,0.005907
+mancos_tm,hold_slack_ns,0.007193
 mancos_tm,max_delays_ns,0.709
 mancos_tm,period_ns,0.709
-mancos_tm,power_mw,202.949
-mancos_tm,setup_slack_ns,0.005004
-mancos_tm,synth_cells,101302
-mancos_tm,timed_endpoints,118722
-mancos_tm,wire_length_um,1.65295e+06
+mancos_tm,power_mw,209.277
+mancos_tm,setup_slack_ns,0.001239
+mancos_tm,synth_cells,117615
+mancos_tm,timed_endpoints,131046
+mancos_tm,wire_length_um,1.87635e+06
 mancos_tm_eco1,bench_candidates_per_lane_cycle,0.991
 mancos_tm_eco1,cell_area_um2,20289.8
 mancos_tm_eco1,core_area_um2,122886
