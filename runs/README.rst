@@ -301,7 +301,7 @@ something. ``runs/signoff.csv`` holds the figures of the whole sign-off of r32
      - 23,330
    * - r32 (:doc:`r32_release`)
      - c324f33
-     - release 2.1 from a clean checkout: make signoff (PASS, eight project checks pass and two open on utilization, exit 0), views
+     - release 2.1 from a clean checkout: make signoff (PASS, eight project checks pass and two open on utilization, exit 0), views, release run (PASS)
      - +3.30 (flow), +1.2 (sign-off)
      - 0
      - +8.93 (flow), +7.2 (sign-off)

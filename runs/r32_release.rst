@@ -34,9 +34,10 @@ Runs and verdicts
    * - ``make views``, ``make check-views``
      - pass; models within 0.4 ps of the block
      - 4 min
-   * - ``signoff run signoff/mancos_tm.toml --release``
-     - not part of this run
-     - 
+   * - ``signoff run signoff/mancos_tm.toml --release -j 6``
+     - SIGNOFF PASS, 29 passed, 5 not applicable (frozen, antenna, rebuilt,
+       levels, faults); record 17 of 17, goals 5 of 5
+     - 79 min
 
 .. code-block:: text
 
@@ -53,8 +54,10 @@ Runs and verdicts
       check-route pass
       saturation pass
    signoff rc=0 129 min
+   SIGNOFF PASS mancos_tm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (release run)
 
-The whole sign-off of 117,615 synthesized cells ran with four jobs.
+The whole sign-off of 117,615 synthesized cells ran with four jobs, and the
+release run with six.
 
 Before and after
 ----------------
@@ -136,7 +139,6 @@ What failed or went unchecked
   +3.3 ps on the same path.
 - Power rose by 6.3 mW with the first-order logic, above release 2.0's bound
   of 203.20 mW; release 2.1 sets none.
-- The sign-off's release run was not made.
 - ``make ci`` from a clean clone of c324f33 with an empty home folder passed in
   23 min on 8 threads (cores 8 to 14), run beside this sign-off.
 - util-check labels the final layout "placed", as in r30.
