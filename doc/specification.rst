@@ -220,10 +220,10 @@ if that segment took one pass, or when the arbitration of its last pass ends if 
 took several (see Scoring passes). Both streams are aligned as :doc:`interface` describes, and then both
 are taken at up to one beat per cycle each. A pending commit is applied in the
 first cycle of an open ingest in which no beat of the segment has passed into a
-propagator; no beat passes in that cycle. A stream that has delivered TLAST holds
-TREADY low until the next ingest opens. Since TREADY is a flop, at most one beat
-of the next segment moves at the edge after the TLAST beat, and it waits in the
-input buffer.
+propagator; no beat passes in that cycle. A stream holds TREADY low from the
+cycle after its TLAST beat passes into the propagator until the next ingest
+opens. Between its TLAST beat and the next ingest it takes at most one more beat,
+at any edge, and that beat waits in the input buffer.
 
 ITS track i goes to ITS macro i / 256 at address i mod 256.
 
