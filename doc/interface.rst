@@ -266,11 +266,15 @@ A request with hop count 0 is taken by this node and does not travel on. The nod
 carries it out in the core domain and then sends a response frame with the same
 address, the status, and the read data (a read) or the written data (a write).
 The controller must have at most one request outstanding on the ring and must
-wait for its response. A write to a read-only register and an access to an
-address outside the map complete with status 10 and change nothing. A read
-answered with status 10 or 11 carries no register data. A response frame or a
-request with a hop count above 0 is forwarded (the count decremented by one in a
-request). A byte with ring_in_valid low ends an incomplete frame. One addressed
+wait for its response. A frame whose first byte arrives after the last byte of a
+request to this node, up to the ring_clk edge that samples byte 4 of the
+response on ring_out, is dropped whole: it is neither taken nor forwarded, and
+the request and its response keep their address and data. A frame that arrives
+later is taken or forwarded as usual. A write to a read-only register and an
+access to an address outside the map complete with status 10 and change nothing.
+A read answered with status 10 or 11 carries no register data. A response frame
+or a request with a hop count above 0 is forwarded (the count decremented by one
+in a request). A byte with ring_in_valid low ends an incomplete frame. One addressed
 to this node is dropped. One for another node is forwarded as far as it came,
 and the next node drops it.
 

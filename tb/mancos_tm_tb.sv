@@ -1171,6 +1171,7 @@ module mancos_tm_tb;
     check_cleared_state("after power-up reset");
     check_register_map();
     check_forwarding();
+    check_busy_drop();
     core_reset_pulse();
     wait_reset_trailer();
     ring.wait_edges(10);
@@ -1306,6 +1307,132 @@ module mancos_tm_tb;
     ring.read_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after an incomplete request");
     ring.release_ring();
     $display("%t: forwarding checked", $realtime);
+  endtask
+
+  // A frame that arrives after the last byte of a request to this node, up to
+  // the edge that samples byte 4 of the response on ring_out, is dropped whole,
+  // and the response keeps the request's address and data; a later frame is
+  // taken or forwarded as usual (interface, section Register ring). The second
+  // frame follows the request after every gap from 0 to BUSY_GAPS - 1 idle
+  // cycles, so that it arrives at each cycle of the request and past it.
+  localparam int BUSY_GAPS = 24;
+
+  task automatic check_busy_drop();
+    logic [55:0] request;
+    logic [55:0] second;
+    logic [55:0] expected_frame;
+    logic [55:0] frame;
+    logic [31:0] value;
+    longint second_edge;
+    longint response_edge;
+    longint edge_out;
+    string what;
+    bit aborted;
+    bit write;
+    bit late;
+    int edges;
+    int dropped;
+    int handled;
+
+    ring.acquire();
+    ring.expect_no_frame("before requests with a second frame");
+    dropped = 0;
+    handled = 0;
+    for (int gap = 0; gap < BUSY_GAPS; gap++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        write = ((gap + kind) % 2) == 1;
+        value = next_random();
+        if (write)
+          request = make_frame(frame_header(FRAME_WRITE, 2'b00, 4'd0), REG_CHI2_CUT, value);
+        else
+          request = make_frame(frame_header(FRAME_READ, 2'b00, 4'd0), REG_ID, 32'h0);
+        case (kind)
+          0: second = make_frame(frame_header(FRAME_WRITE, 2'b00, 4'd3), 16'hA55A, ~value);
+          1: second = make_frame(frame_header(FRAME_RESPONSE, 2'b10, 4'd0), 16'h3CC3, 32'h5A5A_A5A5);
+          default: second = make_frame(frame_header(FRAME_READ, 2'b00, 4'd0), REG_STATUS, 32'hC3C3_3C3C);
+        endcase
+        what = $sformatf("%s of %h followed after %0d idle cycles by frame %h",
+                         write ? "write" : "read", request[23:8], gap, second);
+
+        // The request, the gap and the second frame
+        ring.clear_in_log();
+        ring.send_frame(request, gap == 0, 1'b0, aborted);
+        if (gap > 1)
+          ring.wait_edges(gap - 1);
+        ring.send_frame(second, 1'b0, 1'b0, aborted);
+        ring.wait_edges(1);
+
+        // The response comes first, whatever the second frame is
+        edges = 0;
+        while (ring.out_frames.size() < 1 && edges < 400) begin
+          @(posedge ring_clk);
+          edges++;
+        end
+        if (ring.out_frames.size() < 1 || ring.in_frames.size() != 2) begin
+          fail($sformatf("%s: %0d frames in, no response", what, ring.in_frames.size()));
+          break;
+        end
+        frame = ring.out_frames.pop_front();
+        response_edge = ring.out_edges.pop_front();
+        second_edge = ring.in_edges[1];
+        if (write)
+          expected_frame = make_frame(frame_header(FRAME_RESPONSE, STATUS_DONE, 4'd0), REG_CHI2_CUT,
+                                      value);
+        else
+          expected_frame = make_frame(frame_header(FRAME_RESPONSE, STATUS_DONE, 4'd0), REG_ID,
+                                      ID_VALUE);
+        if (frame !== expected_frame)
+          fail($sformatf("%s: response %h, expected %h", what, frame, expected_frame));
+        if (write) begin
+          staged[REG_CHI2_CUT] = value;
+          staged_dirty = 1'b1;
+        end
+
+        // The second frame is dropped up to byte 4 of the response
+        late = second_edge > response_edge + 4;
+        if (late) begin
+          while (ring.out_frames.size() < 1 && edges < 400) begin
+            @(posedge ring_clk);
+            edges++;
+          end
+          if (ring.out_frames.size() < 1) begin
+            fail($sformatf("%s: the second frame arrived %0d edges after the response and was lost",
+                           what, second_edge - response_edge));
+            continue;
+          end
+          frame = ring.out_frames.pop_front();
+          edge_out = ring.out_edges.pop_front();
+          case (kind)
+            0: begin
+              expected_frame = second;
+              expected_frame[3:0] = second[3:0] - 4'd1;
+            end
+            1: expected_frame = second;
+            default: expected_frame = make_frame(frame_header(FRAME_RESPONSE, STATUS_DONE, 4'd0),
+                                                 REG_STATUS, frame[55:24]);
+          endcase
+          if (frame !== expected_frame)
+            fail($sformatf("%s: after the response came %h, expected %h", what, frame,
+                           expected_frame));
+          if (kind < 2 && edge_out != second_edge + 2)
+            fail($sformatf("%s: the second frame came out %0d ring_clk cycles after it went in",
+                           what, edge_out - second_edge));
+          handled++;
+        end else begin
+          dropped++;
+        end
+        ring.wait_edges(40);
+        ring.expect_no_frame($sformatf("after the %s", what));
+      end
+    end
+    if (dropped == 0 || handled == 0)
+      fail($sformatf("second frames: %0d dropped and %0d handled, expected some of each", dropped,
+                     handled));
+    ring.read_check(REG_CHI2_CUT, staging_mask(REG_CHI2_CUT), staged[REG_CHI2_CUT],
+                    "CHI2_CUT after requests with a second frame");
+    ring.release_ring();
+    $display("%t: second frames during a request checked, %0d dropped, %0d taken or forwarded",
+             $realtime, dropped, handled);
   endtask
 
   task automatic test_core_reset();
